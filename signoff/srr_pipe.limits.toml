@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+workload = "test=virus"
+macro_mw = { fakeregfile_128x64 = 1.5 }
+
+[[timing.clock]]
+name = ["tclk"]
+modes = ["func", "bist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["tclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
