@@ -1,0 +1,173 @@
+Umber-SRR design review
+=======================
+
+Before design work began, the plan was reviewed against the targets of the
+block by working concrete cases through it. The findings fall into ordinary
+operation (O), limits, errors and mode changes (L), and budgets (B). A second
+review of the plan added four cases (S). A finding is high where the design
+fails or a limit of the specification is missed, and medium where it would
+force a large rework later. Each row gives the fix that the plan took, or the
+reason for none, and the test or run that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - A trilinear pixel at LOD 2.5 with a nonresident mip-2 tap of min-LOD 4
+       leaves its first beat at LOD 4.0 and its second at 2.5, and the second
+       beat leaves 14 cycles after the quad.
+     - high
+     - Both passes share one clamp, exchanged across one stage. With 12
+       registers a first beat leaves after 12 cycles and a second beat
+       after 13.
+     - Trilinear run with a nonresident tap in each mip, and the latency
+       figures
+   * - O2
+     - A 16,384-texel texture with tail level 8 sampled at LOD 11.0 looks up
+       a tail region that the MMU never writes and is sharpened to mip 8. A
+       LOD beyond the last mip fails the same way.
+     - high
+     - The mip is limited to the last mip, taps at or above the tail level
+       are resident without a lookup, and the clamp never lowers a LOD.
+     - Edge-case run with LODs in the tail, beyond the last mip and with
+       fractions
+   * - O3
+     - An absent region cached with its slot's old tail level survives a
+       rebinding of the slot, and new quads are clamped to a mip with no
+       resident tile.
+     - high
+     - An absent region is cached with code 15, which is resolved to the
+       slot's current tail level at tag compare. The MMU removes a slot's
+       regions before the slot is rebound.
+     - Slot-rebind run
+   * - O4
+     - Updates at one a cycle fill every pipe's write channel with
+       invalidations, so no fill lands and the miss queues stay full.
+     - medium
+     - The update port accepts at most one beat every two cycles.
+     - Virus run, which reports fills delivered, and a coherence run with
+       back-to-back updates
+   * - O5
+     - With fully random pixels each tap misses and clamps to the tail, all
+       taps share one tile, and the merge comparators stop toggling, so the
+       IR map misses their hot spot.
+     - high
+     - The virus run sends quads coherent within a quad and random between
+       quads, each across a tile corner, over preloaded regions with one
+       nonresident tile in each pixel, with updates at full rate, and prints
+       a merge activity figure.
+     - Virus run figures and the power report
+   * - L1
+     - The kit's SRAM models OR each write into the word and ignore the mask,
+       so the sweep leaves unknowns, March C- fails and an invalidation cannot
+       clear a valid bit. A read and a write of one word in one cycle are not
+       defined.
+     - high
+     - The project models each SRAM from its Liberty pins with a masked
+       write, and the bank wrapper forwards the masked write data to a read
+       of the same word.
+     - Memory BIST on the netlist, four-state reset check, same-word
+       collision test
+   * - L2
+     - ``trst_n`` alone after an APB write makes the tclk half of the bridge
+       repeat it, ``prst_n`` alone makes it perform a transfer from reset
+       values, and ``upd_ready`` is still high at the first edge of a reset.
+     - high
+     - Each reset clears both halves of the handshake. The bridge refuses
+       transfers while tclk is in reset or sweeping. Ready outputs are gated
+       by their reset synchronizers. Modes change only in reset, behind a
+       glitch-free mux. The minimum reset length covers three pclk periods.
+     - Reset runs, each reset alone and both, in every cycle of a transfer
+       between clocks, with an access in the first cycle after each
+   * - L3
+     - A quad across an integer LOD has two tiles of one parity, so the
+       second pixel loses the bank and is clamped to the tail although it is
+       resident.
+     - medium
+     - A region's min-LOD covers its eight neighbours, and a tap outside the
+       read region takes that min-LOD when near it, with no fill. The test
+       of nearness was later replaced (S2).
+     - Edge-case run with quads across an integer LOD and wider than 2x2
+       tiles
+   * - B1
+     - With the pipes against the east core edge, the 2,564 output buffers
+       have no row within reach of their pipe pins.
+     - high
+     - A 5 um row strip lies east of the pipes, and the input buffers stand
+       in the column, which narrows to 70 um so that the die keeps its size.
+     - Electrical check of the top, floorplan check script
+   * - B2
+     - The per-macro power figure is added to the internal power of the views,
+       5.4 mW per bank at one read and one write a cycle, so each bank counts
+       7 mW instead of 1.5 and the 20 SRAMs 139 mW instead of 40.
+     - high
+     - The flow uses copies of the views without internal power tables, and
+       the figures are marked as estimates.
+     - Power report, SRAM power against 6 mW in each pipe and 16 mW in the
+       top
+   * - B3
+     - With 1.8% of the drop given to the top and 0.6% to the pipe, the
+       top's drop from the bumps takes its whole share, while a pipe's drop
+       is nearer 0.2%.
+     - medium
+     - The drop is split 0.5% in the pipe and 1.9% in the top, and M8 and M9
+       are widened over the bank rows.
+     - IR sign-off at both levels, IR maps before and after
+   * - B4
+     - Four banks in 44.7 um leave four pin channels of 2.8 um, with no row
+       for the read-data registers and hold buffers.
+     - medium
+     - The banks are mirrored in pairs around one shared 12 um channel, in a
+       row of 57 um.
+     - Pipe congestion and placement picture, floorplan check script
+   * - B5
+     - The cell limit of 48,000 for the pipe lets a netlist three times the
+       plan pass the size check.
+     - medium
+     - None. The counts are estimates that synthesis settings move by half,
+       so the limit stays a ceiling, and the project's count holds the
+       planned size.
+     - Cell count in the README table at every synthesis
+   * - S1
+     - Two live regions whose keys fold to one store index cannot both be
+       held. The second write replaces the first, and removing the first
+       then clears the second.
+     - high
+     - Fixed. The store is four ways of 256 sets and the update names its
+       way, so the MMU controls placement and removal. A region that it
+       cannot place stays absent and takes the tail level.
+     - Store run with four regions in one store set, written and removed in
+       turn
+   * - S2
+     - A pixel is clamped with a neighbouring region's min-LOD and leaves
+       with a nonresident tap, because its footprint at the clamped mip
+       reaches beyond the region's eight neighbours.
+     - high
+     - Fixed. The min-LOD of the read region is taken only when the pixel's
+       sample point lies within four tiles of the region, which leaves more
+       margin than the clamped footprint spreads.
+     - Edge-case run with quads wider than 2x2 tiles, checking each clamped
+       pixel against the store
+   * - S3
+     - A pipe whose registers the top's clock trunk reaches late launches its
+       beats late, and the 500 ps output budget fails at the top although
+       both levels pass alone.
+     - high
+     - Not built yet. The specification requires the top's tree to balance
+       each pipe's registers to the top's own mean arrival, port budgets
+       count from that mean arrival, and flat timing checks it.
+     - Flat timing across the hierarchy, port timing at the top
+   * - S4
+     - VDD and VSS bumps on two 50 um grids offset by 25 um give twice the
+       bump density of the specification, so the IR figures are optimistic.
+     - high
+     - Fixed. One 50 um array covers the die with VDD and VSS alternating in
+       a checkerboard.
+     - IR sign-off of the top with the array as sources, floorplan check
+       script
