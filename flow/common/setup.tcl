@@ -1,0 +1,68 @@
+# Libraries and corners
+
+set_thread_count $threads
+
+# read the slow and fast corners, or the one that FLOW_CORNER names
+# Setup is timed at SS (0.63 V, 100 C) and hold at FF as well. The memories
+# have one typical view, which serves every corner.
+set corner_libraries {slow SS fast FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+    set corner_libraries [list $corner [dict get {slow SS typical TT fast FF} $corner]]
+}
+define_corners {*}[dict keys $corner_libraries]
+
+foreach {corner tag} $corner_libraries {
+    set files {}
+    foreach vt $vt_flavours {
+        set prefix $platform/lib/NLDM/asap7sc7p5t
+        lappend files ${prefix}_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+        lappend files ${prefix}_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+        lappend files ${prefix}_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+        lappend files ${prefix}_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+        lappend files ${prefix}_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    foreach macro $macros {
+        lappend files $views/$macro.lib
+    }
+    foreach block $blocks {
+        lappend files $views/$block.$corner.lib
+    }
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+}
+
+# keep the cells that synthesis bars out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# read the physical views, when a stage starts from a netlist
+proc read_physical_views {} {
+    upvar #0 platform platform vt_flavours vt_flavours macros macros blocks blocks views views
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vt_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach block $blocks {
+        read_lef $views/$block.lef
+    }
+}
+
+# read the constraints and wire values, after the design
+proc read_timing {} {
+    upvar #0 sdc sdc platform platform
+    read_sdc $sdc
+    source $platform/setRC.tcl
+}
+
+# save a finished stage as database and DEF
+proc save_stage {stage} {
+    upvar #0 build build
+    file mkdir $build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+    puts "stage $stage saved in $build"
+}

@@ -1,0 +1,52 @@
+# srr_pipe flow settings
+
+set design srr_pipe
+set build build/srr_pipe
+set views build/views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# libraries
+set vt_flavours {R L}
+set macros {fakeregfile_128x64}
+set blocks {}
+
+# timing
+set sdc constraints/srr_pipe.func.sdc
+
+# floorplan
+set utilization 0.53
+set growth 0.15
+set aspect 1.6
+set core_margin 1.08
+set bank_channel 12.0
+set macro_halo 1.0
+set tap_distance 25
+
+# pins
+set west_pins {qin_*}
+set east_pins {qout_*}
+set clock_pin tclk
+set pin_layers {horizontal M4 vertical M5}
+
+# power grid
+set supply_pin_layer M6
+set strap_pitch 5.4
+set bank_strap_pitch 2.16
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_chains 32
+set scan_chain_limit 300
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_skew_limit 30
+set hold_margin 10
