@@ -3,7 +3,7 @@
 module srr_pipe
   import srr_pkg::*;
 #(
-  parameter int MISS_QUEUE_DEPTH = 16
+  parameter int MISS_QUEUE_DEPTH = 32
 ) (
   input  logic          tclk,
   input  logic          rst_n,
