@@ -1,0 +1,2215 @@
+// Umber-SRR top-level testbench
+
+`timescale 1ns/1ps
+
+import srr_ref_pkg::*;
+
+typedef enum int {
+  APB_DONE,
+  APB_ABORTED,
+  APB_TIMEOUT
+} apb_outcome_t;
+
+typedef struct {
+  longint drive;
+  quad_t  quad;
+} planned_t;
+
+typedef struct {
+  longint     not_before;
+  bit [127:0] beat;
+} planned_update_t;
+
+typedef struct {
+  longint       drive;
+  quad_t        quad;
+  slot_t        slot;
+  bit           first_seen;
+  logic [639:0] first_beat;
+} pending_t;
+
+typedef struct {
+  bit        write;
+  bit [11:0] address;
+  bit [31:0] data;
+} apb_request_t;
+
+typedef struct {
+  apb_outcome_t outcome;
+  bit [31:0]    data;
+  bit           error;
+  int           waits;
+  realtime      finished;
+} apb_response_t;
+
+typedef bit [17:0] region_list_t[$];
+
+// Stimulus: random numbers, quads and update beats
+class srr_stimulus;
+  bit [63:0] state;
+
+  function new(longint seed);
+    state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'd2654435761);
+    if (state == 0) begin
+      state = 64'd1;
+    end
+  endfunction
+
+  function bit [31:0] word();
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    return state[31:0];
+  endfunction
+
+  function int range(int low, int high);
+    return low + int'(word() % 32'(high - low + 1));
+  endfunction
+
+  function bit [63:0] wide();
+    return {word(), word()};
+  endfunction
+
+  function bit [7:0] lod(int low, int high);
+    return 8'(range(low, high));
+  endfunction
+
+  // scale a coordinate given at one mip to 16.8 texels of mip 0
+  function bit [23:0] at_mip_zero(longint coordinate, int mip);
+    longint scaled;
+    scaled = (coordinate << mip) + longint'(word() % (32'd1 << mip));
+    return 24'(scaled);
+  endfunction
+
+  // place every pixel within half a texel of a tile corner at one mip
+  function quad_t corner_quad(int slot_index, int mip, int tile_x, int tile_y, int lod_low, int lod_high);
+    quad_t quad;
+    longint u;
+    longint v;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      u = longint'(tile_x) * 32768 + range(-128, 127);
+      v = longint'(tile_y) * 32768 + range(-128, 127);
+      if (u < 0) begin
+        u = 0;
+      end
+      if (v < 0) begin
+        v = 0;
+      end
+      quad = set_pixel(quad, pixel, at_mip_zero(u, mip), at_mip_zero(v, mip), lod(lod_low, lod_high));
+    end
+    return quad;
+  endfunction
+
+  // place every tap in one tile
+  function quad_t tile_quad(int slot_index, int mip, int tile_x, int tile_y, int lod_low, int lod_high);
+    quad_t quad;
+    longint u;
+    longint v;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      u = longint'(tile_x) * 32768 + 64 * 256 + range(-8000, 8000);
+      v = longint'(tile_y) * 32768 + 64 * 256 + range(-8000, 8000);
+      quad = set_pixel(quad, pixel, at_mip_zero(u, mip), at_mip_zero(v, mip), lod(lod_low, lod_high));
+    end
+    return quad;
+  endfunction
+
+  // A quad on a vertical tile edge that is also a region edge (tile_x a
+  // multiple of 8, tile_y even): bank 0 reads the region right of the edge
+  // and bank 1 the region left of it.
+  function quad_t two_region_quad(int slot_index, int mip, int tile_x, int tile_y);
+    quad_t quad;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      quad = set_pixel(quad, pixel, at_mip_zero(longint'(tile_x) * 32768 + range(-128, 127), mip),
+                       at_mip_zero(longint'(tile_y) * 32768 + 64 * 256, mip), lod(16 * mip, 16 * mip + 15));
+    end
+    return quad;
+  endfunction
+
+  // place pixels close together, close with two LODs, or anywhere
+  function quad_t random_quad(int slot_index, int style);
+    quad_t quad;
+    longint u;
+    longint v;
+    int level;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    u = word() % 32'h0100_0000;
+    v = word() % 32'h0100_0000;
+    level = range(0, 255);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      case (style)
+        0: begin
+          quad = set_pixel(quad, pixel, 24'(u + range(-400, 400)), 24'(v + range(-400, 400)),
+                           8'(level + range(0, 10)));
+        end
+        1: begin
+          quad = set_pixel(quad, pixel, 24'(u + range(-400, 400)), 24'(v + range(-400, 400)),
+                           8'((level & 8'hf0) + (pixel >= 2 ? 16 : 0) + range(0, 15)));
+        end
+        default: begin
+          quad = set_pixel(quad, pixel, 24'(word()), 24'(word()), lod(0, 255));
+        end
+      endcase
+    end
+    return quad;
+  endfunction
+
+  // place pixels in two adjacent mips near one spot, or spread over the texture
+  function quad_t edge_quad(int slot_index);
+    quad_t quad;
+    longint u;
+    longint v;
+    int level;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    level = range(0, 3);
+    u = longint'(range(0, 3 * 1024 - 1)) * 256;
+    v = longint'(range(0, 3 * 1024 - 1)) * 256;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      if (range(0, 1) == 0) begin
+        quad = set_pixel(quad, pixel, 24'(u + range(-300000, 300000)), 24'(v + range(-300000, 300000)),
+                         8'(16 * level + range(0, 15)));
+      end else begin
+        quad = set_pixel(quad, pixel, 24'(u + range(-600, 600)), 24'(v + range(-600, 600)),
+                         8'(16 * (level + pixel / 2) + range(0, 15)));
+      end
+    end
+    return quad;
+  endfunction
+
+  // place pixels on the texture border, so that taps wrap
+  function quad_t wrap_quad(int slot_index, slot_t slot);
+    quad_t quad;
+    int mip;
+    longint width;
+    longint height;
+    longint u;
+    longint v;
+    quad = '0;
+    quad[229:224] = 6'(slot_index);
+    mip = range(0, 3);
+    width = longint'(1) << (int'(slot.log2_width) + 8);
+    height = longint'(1) << (int'(slot.log2_height) + 8);
+    u = range(0, 1) == 0 ? longint'(range(0, 300)) : width - range(1, 300);
+    v = range(0, 1) == 0 ? longint'(range(0, 300)) : height - range(1, 300);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      quad = set_pixel(quad, pixel, 24'(u + range(0, 200) + width * range(0, 1)), 24'(v + range(0, 200)),
+                       8'(16 * mip + range(0, 15)));
+    end
+    return quad;
+  endfunction
+
+  // place a quad around one region, at that region's mip
+  function quad_t near_key_quad(bit [17:0] key);
+    int mip;
+    mip = int'(key[11:8]);
+    if (range(0, 1) == 0) begin
+      return corner_quad(int'(key[17:12]), mip, 8 * int'(key[3:0]) + range(1, 8), 8 * int'(key[7:4]) + range(1, 8),
+                         16 * mip, 16 * mip + 15);
+    end
+    return tile_quad(int'(key[17:12]), mip, 8 * int'(key[3:0]) + range(0, 7), 8 * int'(key[7:4]) + range(0, 7),
+                     16 * mip, 16 * mip + 15);
+  endfunction
+
+  // warm one region with every tap in one of its tiles
+  function quad_t region_quad(bit [17:0] key, int lod_low, int lod_high);
+    return tile_quad(int'(key[17:12]), int'(key[11:8]), 8 * int'(key[3:0]) + 3, 8 * int'(key[7:4]) + 3, lod_low,
+                     lod_high);
+  endfunction
+
+  function bit [12:0] random_slot();
+    slot_t slot;
+    int last;
+    slot.log2_width = 4'(range(0, 14));
+    slot.log2_height = 4'(range(0, 14));
+    last = last_level(slot);
+    slot.tail = 4'(range(0, last < 8 ? last : 8));
+    slot.trilinear = range(0, 1) == 1;
+    return slot;
+  endfunction
+
+  function bit [127:0] update_beat(bit valid, int way, bit [17:0] key, int min_lod, bit [63:0] resident);
+    return {39'd0, resident, 4'(min_lod), key, 2'(way), valid};
+  endfunction
+
+  // update a random region of one slot within a range of cache sets
+  function bit [127:0] filler_update(int slot_index, bit [6:0] low_set, bit [6:0] high_set);
+    bit [17:0] key;
+    do begin
+      key = region_key(slot_index, range(0, 7), range(0, 15), range(0, 15));
+    end while (cache_set(key) < low_set || cache_set(key) > high_set);
+    return update_beat(range(0, 7) != 0, range(0, 3), key, range(0, 8), wide());
+  endfunction
+
+  // leave one nonresident tile in every 2x2 block (parity 0 absent)
+  function bit [63:0] parity_hole_residency();
+    bit [63:0] resident;
+    for (int tile_y = 0; tile_y < 8; tile_y++) begin
+      for (int tile_x = 0; tile_x < 8; tile_x++) begin
+        resident[8*tile_y+tile_x] = tile_x[0] || tile_y[0];
+      end
+    end
+    return resident;
+  endfunction
+endclass
+
+// Bench core: plans stimulus, follows the models and judges every port each cycle
+class srr_bench;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int READY_LIMIT_CYCLES = 3000;
+  localparam int ERROR_LIMIT = 25;
+
+  string test_name;
+  srr_stimulus stimulus;
+  srr_store_model store;
+  srr_pipe_model pipes[PIPES];
+  bit [12:0] slot_registers[SLOTS];
+
+  // cycle state
+  longint cycle;
+  int errors;
+  bit tclk_ready_seen;
+  longint tclk_released_at;
+  bit ready_late_reported;
+  longint lenient_until;
+  longint clear_at;
+  bit forbid_beats;
+  bit check_update_rate;
+  bit noisy_idle;
+
+  // quad plans and quads in flight
+  planned_t quad_plan[PIPES][$];
+  longint next_free[PIPES];
+  quad_t ready_quad[PIPES];
+  bit ready_quad_set[PIPES];
+  pending_t pending[PIPES][$];
+  longint unjudged_last[PIPES];
+  longint last_trilinear[PIPES];
+
+  // update port
+  planned_update_t update_queue[$];
+  bit update_offered;
+  bit update_offer_ready;
+  longint last_acceptance;
+  bit update_filler;
+  int filler_slot;
+  bit [6:0] filler_low_set;
+  bit [6:0] filler_high_set;
+
+  // values to drive
+  bit quad_valid[PIPES];
+  quad_t quad_data[PIPES];
+  bit update_valid;
+  bit [127:0] update_data;
+
+  // APB requests, served in order by the master
+  apb_request_t apb_requests[$];
+  apb_response_t apb_responses[int];
+  int apb_submitted;
+  int apb_finished;
+
+  // measurements
+  int latency_low;
+  int latency_high;
+  bit window_open;
+  longint window_first[PIPES];
+  longint window_last[PIPES];
+  longint window_beats[PIPES];
+  longint window_updates;
+  longint window_start;
+  longint window_stop;
+  bit window_has_previous[PIPES];
+  logic [639:0] window_previous[PIPES];
+  real coordinate_toggles;
+  real first_toggles;
+  real shared_taps;
+  longint toggle_samples;
+  longint beats_checked;
+  longint updates_accepted;
+
+  function new(string name, longint seed);
+    test_name = name;
+    stimulus = new(seed);
+    store = new();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe] = new(store);
+      next_free[pipe] = 0;
+      unjudged_last[pipe] = -100;
+      last_trilinear[pipe] = -10;
+      ready_quad_set[pipe] = 1'b0;
+      quad_valid[pipe] = 1'b0;
+      quad_data[pipe] = '0;
+      window_beats[pipe] = 0;
+      window_has_previous[pipe] = 1'b0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_registers[slot] = '0;
+    end
+    cycle = 0;
+    errors = 0;
+    tclk_ready_seen = 1'b0;
+    tclk_released_at = 0;
+    ready_late_reported = 1'b0;
+    lenient_until = 0;
+    clear_at = -1;
+    forbid_beats = 1'b0;
+    check_update_rate = 1'b1;
+    noisy_idle = 1'b0;
+    update_offered = 1'b0;
+    update_offer_ready = 1'b0;
+    last_acceptance = -10;
+    update_filler = 1'b0;
+    filler_slot = 0;
+    filler_low_set = '0;
+    filler_high_set = '0;
+    update_valid = 1'b0;
+    update_data = '0;
+    apb_submitted = 0;
+    apb_finished = 0;
+    latency_low = 1000;
+    latency_high = 0;
+    window_open = 1'b0;
+    window_updates = 0;
+    window_start = 0;
+    window_stop = 0;
+    coordinate_toggles = 0.0;
+    first_toggles = 0.0;
+    shared_taps = 0.0;
+    toggle_samples = 0;
+    beats_checked = 0;
+    updates_accepted = 0;
+  endfunction
+
+  function void fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function void note(string message);
+    $display("[%0t] %s: %s", $time, test_name, message);
+  endfunction
+
+  function slot_t slot_of(int index);
+    return slot_t'(slot_registers[index]);
+  endfunction
+
+  // return every model to its reset state after a tclk reset
+  function void clear_models();
+    store.clear(cycle);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].clear();
+      pending[pipe].delete();
+      last_trilinear[pipe] = -10;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_registers[slot] = '0;
+    end
+  endfunction
+
+  function void tclk_reset_started();
+    tclk_ready_seen = 1'b0;
+    ready_late_reported = 1'b0;
+    lenient_until = cycle + 3;
+    clear_at = cycle + 4;
+  endfunction
+
+  function void start_cycle(longint now);
+    cycle = now;
+    if (cycle == clear_at) begin
+      clear_models();
+    end
+  endfunction
+
+  // check one pipe's output in this cycle
+  function void observe(int pipe, logic valid, logic [639:0] data);
+    pending_t head;
+    int beat_number;
+    longint due;
+    int latency;
+    string problem;
+    if (cycle <= lenient_until && pending[pipe].size() == 0) begin
+      return;
+    end
+    if (valid !== 1'b0 && valid !== 1'b1) begin
+      fail($sformatf("pipe %0d: qout_valid is %b", pipe, valid));
+      return;
+    end
+    if (valid && forbid_beats) begin
+      fail($sformatf("pipe %0d: a beat left while quads must be ignored", pipe));
+      return;
+    end
+    if (pending[pipe].size() == 0) begin
+      if (valid && cycle - FIRST_BEAT_CYCLES - 1 > unjudged_last[pipe]) begin
+        fail($sformatf("pipe %0d: a beat left with no quad due", pipe));
+      end
+      return;
+    end
+    head = pending[pipe][0];
+    beat_number = head.first_seen ? 1 : 0;
+    due = head.drive + FIRST_BEAT_CYCLES + beat_number;
+    if (!valid) begin
+      if (cycle >= due && cycle <= lenient_until) begin
+        void'(pending[pipe].pop_front());
+      end else if (cycle > due + 2 || (cycle >= due && beat_number == 1)) begin
+        fail($sformatf("pipe %0d: beat %0d of the quad sampled at edge %0d did not leave", pipe, beat_number,
+                       head.drive + 1));
+        void'(pending[pipe].pop_front());
+      end
+      return;
+    end
+    if (cycle < due && cycle - FIRST_BEAT_CYCLES - 1 <= unjudged_last[pipe]) begin
+      return;
+    end
+    latency = int'(cycle - head.drive);
+    if (latency != FIRST_BEAT_CYCLES + beat_number) begin
+      fail($sformatf("pipe %0d: beat %0d left %0d cycles after its quad, expected %0d", pipe, beat_number, latency,
+                     FIRST_BEAT_CYCLES + beat_number));
+    end
+    if (beat_number == 0) begin
+      if (latency < latency_low) begin
+        latency_low = latency;
+      end
+      if (latency > latency_high) begin
+        latency_high = latency;
+      end
+    end
+    measure_beat(pipe, data);
+    if (head.slot.trilinear && beat_number == 0) begin
+      pending[pipe][0].first_seen = 1'b1;
+      pending[pipe][0].first_beat = data;
+      return;
+    end
+    if (head.slot.trilinear) begin
+      problem = pipes[pipe].check(head.quad, head.slot, head.drive + 5, head.first_beat, data);
+    end else begin
+      problem = pipes[pipe].check(head.quad, head.slot, head.drive + 5, data, '0);
+    end
+    beats_checked += head.slot.trilinear ? 2 : 1;
+    if (problem != "") begin
+      fail($sformatf("pipe %0d: quad %h sampled at edge %0d (slot %h):%s", pipe, head.quad, head.drive + 1,
+                     head.slot, problem));
+    end
+    void'(pending[pipe].pop_front());
+  endfunction
+
+  // measure the activity of the merge inputs and outputs between beats
+  function void measure_beat(int pipe, logic [639:0] data);
+    int coordinate_changes;
+    int first_changes;
+    int shared;
+    if (!window_open) begin
+      return;
+    end
+    if (window_beats[pipe] == 0) begin
+      window_first[pipe] = cycle;
+    end
+    window_last[pipe] = cycle;
+    window_beats[pipe]++;
+    shared = 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (int'(data[37*tap+33 +: 4]) != tap) begin
+        shared++;
+      end
+    end
+    shared_taps += shared;
+    if (window_has_previous[pipe]) begin
+      coordinate_changes = 0;
+      first_changes = 0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        coordinate_changes += $countones(data[37*tap+14 +: 18] ^ window_previous[pipe][37*tap+14 +: 18]);
+        first_changes += $countones(data[37*tap+33 +: 4] ^ window_previous[pipe][37*tap+33 +: 4]);
+      end
+      coordinate_toggles += real'(coordinate_changes) / 288.0;
+      first_toggles += real'(first_changes) / 64.0;
+      toggle_samples++;
+    end
+    window_previous[pipe] = data;
+    window_has_previous[pipe] = 1'b1;
+  endfunction
+
+  // choose one pipe's quad input for the next edge
+  function void drive_pipe(int pipe, logic trst_n, logic mbist_mode);
+    quad_t quad;
+    slot_t slot;
+    planned_t planned;
+    bit have;
+    have = 1'b0;
+    if (quad_plan[pipe].size() > 0 && quad_plan[pipe][0].drive < cycle) begin
+      fail($sformatf("bench: quad for pipe %0d planned in the past", pipe));
+      void'(quad_plan[pipe].pop_front());
+    end
+    if (ready_quad_set[pipe] && tclk_ready_seen) begin
+      quad = ready_quad[pipe];
+      ready_quad_set[pipe] = 1'b0;
+      have = 1'b1;
+      if (quad_plan[pipe].size() > 0 && quad_plan[pipe][0].drive == cycle) begin
+        void'(quad_plan[pipe].pop_front());
+      end
+    end else if (quad_plan[pipe].size() > 0 && quad_plan[pipe][0].drive == cycle) begin
+      planned = quad_plan[pipe].pop_front();
+      quad = planned.quad;
+      have = 1'b1;
+    end
+    quad_valid[pipe] = have;
+    if (!have) begin
+      if (noisy_idle) begin
+        quad_data[pipe] = {stimulus.wide(), stimulus.wide(), stimulus.wide(), stimulus.wide()};
+      end
+      return;
+    end
+    quad_data[pipe] = quad;
+
+    // follow the quad unless it comes in reset or BIST (ignored) or in the sweep (not judged)
+    if (trst_n !== 1'b1 || mbist_mode !== 1'b0) begin
+      return;
+    end
+    if (!tclk_ready_seen) begin
+      unjudged_last[pipe] = cycle;
+      return;
+    end
+    if (last_trilinear[pipe] == cycle - 1) begin
+      pipes[pipe].count_quad_drop();
+      return;
+    end
+    slot = slot_of(quad_slot(quad));
+    pending[pipe].push_back('{cycle, quad, slot, 1'b0, '0});
+    if (slot.trilinear) begin
+      last_trilinear[pipe] = cycle;
+    end
+  endfunction
+
+  // note the update beat taken at this edge, check ready and offer the next
+  function void drive_update(logic ready, logic trst_n, logic mbist_mode);
+    bit [127:0] beat;
+    planned_update_t planned;
+    if (update_offered && update_offer_ready) begin
+      planned = update_queue.pop_front();
+      beat = planned.beat;
+      store.update(beat, cycle);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        pipes[pipe].cache.forget_set(cache_set(beat[20:3]), '0, 1'b0);
+      end
+      last_acceptance = cycle;
+      updates_accepted++;
+      if (window_open) begin
+        window_updates++;
+      end
+    end
+    update_offered = 1'b0;
+    if (cycle > 2) begin
+      if (ready !== 1'b0 && ready !== 1'b1) begin
+        fail($sformatf("upd_ready is %b", ready));
+      end
+      if (ready === 1'b1 && (trst_n !== 1'b1 || mbist_mode === 1'b1)) begin
+        fail("upd_ready is high while tclk is in reset or in BIST");
+      end
+      if (ready === 1'b1 && last_acceptance == cycle) begin
+        fail("upd_ready is high in the cycle after an accepted beat");
+      end
+      if (ready === 1'b0 && tclk_ready_seen && trst_n === 1'b1 && mbist_mode === 1'b0 && check_update_rate
+          && last_acceptance != cycle) begin
+        fail("upd_ready is low with no beat accepted in the cycle before");
+      end
+    end
+
+    // see tclk leave its sweep
+    if (!tclk_ready_seen && trst_n === 1'b1 && mbist_mode === 1'b0 && cycle > clear_at) begin
+      if (ready === 1'b1) begin
+        tclk_ready_seen = 1'b1;
+        if (cycle - tclk_released_at < SWEEP_CYCLES) begin
+          fail($sformatf("upd_ready rose %0d cycles after reset, before a sweep of %0d sets could end",
+                         cycle - tclk_released_at, SWEEP_CYCLES));
+        end
+      end else if (cycle - tclk_released_at > READY_LIMIT_CYCLES && !ready_late_reported) begin
+        fail("upd_ready did not rise after reset");
+        ready_late_reported = 1'b1;
+      end
+    end
+
+    // offer the next beat
+    if (update_queue.size() == 0 && update_filler) begin
+      update_queue.push_back('{0, stimulus.filler_update(filler_slot, filler_low_set, filler_high_set)});
+    end
+    if (update_queue.size() > 0 && update_queue[0].not_before <= cycle) begin
+      update_valid = 1'b1;
+      update_data = update_queue[0].beat;
+      update_offered = 1'b1;
+      update_offer_ready = ready === 1'b1 && trst_n === 1'b1;
+    end else begin
+      update_valid = 1'b0;
+      if (noisy_idle) begin
+        update_data = {stimulus.wide(), stimulus.wide()};
+      end
+    end
+  endfunction
+
+  // plan quads by drive cycle
+  function longint plan_start(int pipe);
+    if (next_free[pipe] < cycle + 2) begin
+      next_free[pipe] = cycle + 2;
+    end
+    return next_free[pipe];
+  endfunction
+
+  function void plan_quad(int pipe, quad_t quad);
+    longint start;
+    start = plan_start(pipe);
+    quad_plan[pipe].push_back('{start, quad});
+    next_free[pipe] = start + 1;
+  endfunction
+
+  // plan a quad at a given drive cycle, not before the pipe's last plan
+  function void plan_at(int pipe, longint drive, quad_t quad);
+    if (drive < plan_start(pipe)) begin
+      fail("bench: quad planned out of order");
+      return;
+    end
+    quad_plan[pipe].push_back('{drive, quad});
+    next_free[pipe] = drive + 1;
+  endfunction
+
+  function void plan_gap(int pipe, int cycles);
+    next_free[pipe] = plan_start(pipe) + cycles;
+  endfunction
+
+  function longint align_plans();
+    longint latest;
+    latest = cycle + 2;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (next_free[pipe] > latest) begin
+        latest = next_free[pipe];
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      next_free[pipe] = latest;
+    end
+    return latest;
+  endfunction
+
+  function longint latest_plan();
+    longint latest;
+    latest = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (next_free[pipe] > latest) begin
+        latest = next_free[pipe];
+      end
+    end
+    return latest;
+  endfunction
+
+  function void plan_update(bit [127:0] beat, longint not_before);
+    update_queue.push_back('{not_before, beat});
+  endfunction
+
+  function void preload(bit [17:0] key, int min_lod, bit [63:0] resident);
+    plan_update(stimulus.update_beat(1'b1, int'(key[1:0]), key, min_lod, resident), 0);
+  endfunction
+
+  // require every pipe to hit these regions from now on
+  function void expect_hits(region_list_t keys);
+    foreach (keys[index]) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        pipes[pipe].cache.expect_hit(keys[index]);
+      end
+    end
+  endfunction
+
+  // queue APB requests
+  function int apb_submit(bit write, bit [11:0] address, bit [31:0] data);
+    apb_requests.push_back('{write, address, data});
+    apb_submitted++;
+    return apb_submitted;
+  endfunction
+
+  function bit [31:0] status_value();
+    return {30'd0, 1'b0, 1'b1};
+  endfunction
+
+  // compare a register read with the model
+  function void judge_read(bit [11:0] address, apb_response_t response);
+    register_t kind;
+    int index;
+    longint low;
+    longint high;
+    kind = decode_address(address, index);
+    if (response.outcome != APB_DONE) begin
+      fail($sformatf("APB read of %h did not complete (%s)", address, response.outcome.name()));
+      return;
+    end
+    if (kind == REGISTER_NONE) begin
+      if (!response.error) begin
+        fail($sformatf("APB read of unmapped %h gave no pslverr", address));
+      end
+      return;
+    end
+    if (response.error) begin
+      fail($sformatf("APB read of %h gave pslverr", address));
+      return;
+    end
+    case (kind)
+      REGISTER_ID: begin
+        if (response.data !== ID_VALUE) begin
+          fail($sformatf("ID reads %h", response.data));
+        end
+      end
+      REGISTER_STATUS: begin
+        if (response.data !== status_value()) begin
+          fail($sformatf("STATUS reads %h, expected %h", response.data, status_value()));
+        end
+      end
+      REGISTER_QUAD_DROPS: begin
+        if (response.data !== 32'(pipes[index].quad_drops)) begin
+          fail($sformatf("QUAD_DROPS %0d reads %0d, expected %0d", index, response.data, pipes[index].quad_drops));
+        end
+      end
+      REGISTER_MISS_DROPS: begin
+        low = pipes[index].cache.drop_low;
+        high = pipes[index].cache.drop_high;
+        if (low > COUNTER_LIMIT) begin
+          low = COUNTER_LIMIT;
+        end
+        if (high > COUNTER_LIMIT) begin
+          high = COUNTER_LIMIT;
+        end
+        if (response.data[31:16] != 0 || longint'(response.data) < low || longint'(response.data) > high) begin
+          fail($sformatf("MISS_DROPS %0d reads %0d, expected %0d to %0d", index, response.data, low, high));
+        end
+      end
+      REGISTER_SLOT: begin
+        if (response.data !== {19'd0, slot_registers[index]}) begin
+          fail($sformatf("SLOT %0d reads %h, expected %h", index, response.data, slot_registers[index]));
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // check a register write's answer and follow it in the model
+  function void judge_write(bit [11:0] address, bit [31:0] value, apb_response_t response);
+    register_t kind;
+    int index;
+    bit refused;
+    kind = decode_address(address, index);
+    refused = kind inside {REGISTER_NONE, REGISTER_ID, REGISTER_STATUS};
+    if (kind == REGISTER_SLOT && !slot_write_allowed(value)) begin
+      refused = 1'b1;
+    end
+    if (response.outcome != APB_DONE) begin
+      fail($sformatf("APB write of %h did not complete (%s)", address, response.outcome.name()));
+      return;
+    end
+    if (response.error != refused) begin
+      fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", value, address, response.error, refused));
+    end
+    if (response.error) begin
+      return;
+    end
+    case (kind)
+      REGISTER_SLOT: begin
+        slot_registers[index] = value[12:0];
+      end
+      REGISTER_QUAD_DROPS: begin
+        pipes[index].quad_drops = 0;
+      end
+      REGISTER_MISS_DROPS: begin
+        pipes[index].cache.clear_drops();
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // measure over a window
+  function void open_window();
+    window_open = 1'b1;
+    window_start = cycle;
+    window_updates = 0;
+    coordinate_toggles = 0.0;
+    first_toggles = 0.0;
+    shared_taps = 0.0;
+    toggle_samples = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      window_beats[pipe] = 0;
+      window_has_previous[pipe] = 1'b0;
+    end
+  endfunction
+
+  function void close_window();
+    window_open = 1'b0;
+    window_stop = cycle;
+  endfunction
+
+  function void report_lookups();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      note($sformatf("pipe %0d lookups: %0d hits, %0d misses, %0d either; first hit %0d cycles after a first miss at the soonest",
+                     pipe, pipes[pipe].cache.hits, pipes[pipe].cache.misses, pipes[pipe].cache.unclear,
+                     pipes[pipe].cache.soonest_fill));
+    end
+  endfunction
+endclass
+
+module umber_srr_tb;
+
+  localparam real PCLK_HALF = 5.0;
+  localparam int APB_WAIT_LIMIT = 80;
+  localparam int SWEEP_ANSWER_WAITS = 7;
+
+  // clocks, resets and modes
+  real tclk_period;
+  logic tclk;
+  logic pclk;
+  logic trst_n;
+  logic prst_n;
+  logic test_mode;
+  logic scan_en;
+  logic mbist_mode;
+  logic [143:0] scan_in;
+  wire [143:0] scan_out;
+  wire mbist_done;
+  wire mbist_fail;
+
+  // quad ports
+  logic qin_valid[PIPES];
+  logic [229:0] qin_data[PIPES];
+  wire qout_valid[PIPES];
+  wire [639:0] qout_data[PIPES];
+
+  // update port
+  logic upd_valid;
+  logic [127:0] upd_data;
+  wire upd_ready;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  umber_srr dut (
+    .tclk(tclk),
+    .pclk(pclk),
+    .trst_n(trst_n),
+    .prst_n(prst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .mbist_mode(mbist_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .qin0_valid(qin_valid[0]),
+    .qin0_data(qin_data[0]),
+    .qin1_valid(qin_valid[1]),
+    .qin1_data(qin_data[1]),
+    .qin2_valid(qin_valid[2]),
+    .qin2_data(qin_data[2]),
+    .qin3_valid(qin_valid[3]),
+    .qin3_data(qin_data[3]),
+    .qout0_valid(qout_valid[0]),
+    .qout0_data(qout_data[0]),
+    .qout1_valid(qout_valid[1]),
+    .qout1_data(qout_data[1]),
+    .qout2_valid(qout_valid[2]),
+    .qout2_data(qout_data[2]),
+    .qout3_valid(qout_valid[3]),
+    .qout3_data(qout_data[3]),
+    .upd_valid(upd_valid),
+    .upd_data(upd_data),
+    .upd_ready(upd_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  srr_bench bench;
+  srr_stimulus stimulus;
+  longint cycle = 0;
+  bit finished = 1'b0;
+  bit traffic_on = 1'b0;
+  realtime reset_fell_at;
+  event apb_done;
+
+  // generate the clocks
+  initial begin
+    tclk = 1'b0;
+    tclk_period = 1.0;
+    void'($value$plusargs("period_ns=%f", tclk_period));
+    forever begin
+      #(tclk_period / 2.0);
+      tclk = ~tclk;
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #2.3;
+    pclk = 1'b1;
+    forever begin
+      #(PCLK_HALF);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge tclk) begin
+    cycle <= cycle + 1;
+  end
+
+  // judge and drive once a cycle, in the middle of the cycle
+  initial begin
+    forever begin
+      @(negedge tclk);
+      bench.start_cycle(cycle);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.observe(pipe, qout_valid[pipe], qout_data[pipe]);
+      end
+      bench.drive_update(upd_ready, trst_n, mbist_mode);
+      upd_valid = bench.update_valid;
+      upd_data = bench.update_data;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.drive_pipe(pipe, trst_n, mbist_mode);
+        qin_valid[pipe] = bench.quad_valid[pipe];
+        qin_data[pipe] = bench.quad_data[pipe];
+      end
+    end
+  end
+
+  // APB master in pclk: drives at the falling edge, samples just before the
+  // rising edge, and drops a transfer when prst_n resets it
+  initial begin
+    apb_request_t request;
+    apb_response_t response;
+    bit carry;
+    carry = 1'b0;
+    forever begin
+      if (!carry) begin
+        @(negedge pclk);
+      end
+      carry = 1'b0;
+      if (bench.apb_requests.size() == 0) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        continue;
+      end
+      request = bench.apb_requests.pop_front();
+      response.outcome = APB_ABORTED;
+      response.data = '0;
+      response.error = 1'b0;
+      response.waits = 0;
+      if (prst_n === 1'b1) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = request.write;
+        apb_paddr = request.address;
+        apb_pwdata = request.data;
+        @(negedge pclk);
+        if (prst_n === 1'b1) begin
+          apb_penable = 1'b1;
+          forever begin
+            #(PCLK_HALF - 0.1);
+            if (prst_n !== 1'b1) begin
+              break;
+            end
+            if (trst_n !== 1'b1 && apb_pready !== 1'b0) begin
+              bench.fail("apb_pready is not low during a reset");
+            end
+            if (apb_pready === 1'b1) begin
+              response.outcome = APB_DONE;
+              response.finished = $realtime;
+              response.data = apb_prdata;
+              response.error = apb_pslverr;
+              if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) begin
+                bench.fail($sformatf("apb_pslverr is %b", apb_pslverr));
+              end
+              break;
+            end
+            if (apb_pready !== 1'b0) begin
+              bench.fail($sformatf("apb_pready is %b", apb_pready));
+            end
+            @(negedge pclk);
+            response.waits++;
+            if (response.waits > APB_WAIT_LIMIT) begin
+              response.outcome = APB_TIMEOUT;
+              break;
+            end
+          end
+        end
+        if (response.outcome == APB_DONE) begin
+          carry = 1'b1;
+          @(negedge pclk);
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      if (response.outcome != APB_DONE) begin
+        response.finished = $realtime;
+      end
+      bench.apb_finished++;
+      bench.apb_responses[bench.apb_finished] = response;
+      ->apb_done;
+    end
+  end
+
+  // run one APB transfer through the master
+  task automatic apb_do(input bit write, input bit [11:0] address, input bit [31:0] data,
+                        output apb_response_t response);
+    int ticket;
+    ticket = bench.apb_submit(write, address, data);
+    while (bench.apb_finished < ticket) begin
+      @(apb_done);
+    end
+    response = bench.apb_responses[ticket];
+    bench.apb_responses.delete(ticket);
+  endtask
+
+  task automatic check_read(input bit [11:0] address);
+    apb_response_t response;
+    apb_do(1'b0, address, '0, response);
+    bench.judge_read(address, response);
+  endtask
+
+  task automatic check_write(input bit [11:0] address, input bit [31:0] value);
+    apb_response_t response;
+    apb_do(1'b1, address, value, response);
+    bench.judge_write(address, value, response);
+  endtask
+
+  // wait for the plans, the update queue or tclk
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) begin
+      @(negedge tclk);
+    end
+  endtask
+
+  task automatic wait_quads();
+    longint latest;
+    latest = bench.latest_plan();
+    while (cycle < latest + FIRST_BEAT_CYCLES + 4) begin
+      @(negedge tclk);
+    end
+  endtask
+
+  task automatic wait_updates();
+    while (bench.update_queue.size() > 0) begin
+      @(negedge tclk);
+    end
+    wait_cycles(2);
+  endtask
+
+  // The bridge learns that tclk is ready through a synchronizer into pclk, so
+  // APB answers pslverr for a few pclk cycles after upd_ready rises.
+  task automatic wait_ready();
+    while (!bench.tclk_ready_seen) begin
+      @(negedge tclk);
+    end
+    wait_cycles(2);
+    #(4 * 2 * PCLK_HALF);
+  endtask
+
+  // bind a slot while no quad is in flight, then let the pipe copies follow
+  task automatic program_slot(int index, slot_t slot);
+    wait_quads();
+    check_write(12'h100 + 12'(4 * index), {19'd0, slot});
+    check_read(12'h100 + 12'(4 * index));
+    wait_cycles(40);
+  endtask
+
+  task automatic check_counters();
+    wait_quads();
+    wait_cycles(30);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      check_read(12'h010 + 12'(4 * pipe));
+      check_read(12'h020 + 12'(4 * pipe));
+    end
+  endtask
+
+  task automatic clear_counters();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      check_write(12'h010 + 12'(4 * pipe), stimulus.word());
+      check_write(12'h020 + 12'(4 * pipe), stimulus.word());
+    end
+  endtask
+
+  // Warm every pipe's cache with one quad per region, in two rounds, because
+  // two regions of one set missed close together can pick the same invalid
+  // way, so that the later fill evicts the earlier. Then require hits.
+  task automatic warm_regions(region_list_t keys, int lod_low, int lod_high);
+    for (int round = 0; round < 2; round++) begin
+      foreach (keys[index]) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          bench.plan_quad(pipe, stimulus.region_quad(keys[index], lod_low, lod_high));
+          bench.plan_gap(pipe, 7);
+        end
+      end
+      wait_quads();
+      wait_cycles(FILL_BOUND_CYCLES);
+    end
+    bench.expect_hits(keys);
+  endtask
+
+  // pulse the resets, a quarter period after a tclk rising edge
+  task automatic pulse_reset(bit tclk_side, bit pclk_side, real length);
+    reset_fell_at = $realtime;
+    if (tclk_side) begin
+      trst_n = 1'b0;
+      bench.tclk_reset_started();
+    end
+    if (pclk_side) begin
+      prst_n = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+    #(length);
+    if (tclk_side) begin
+      trst_n = 1'b1;
+      bench.tclk_released_at = cycle;
+    end
+    if (pclk_side) begin
+      prst_n = 1'b1;
+    end
+  endtask
+
+  task automatic align_to_tclk();
+    @(posedge tclk);
+    #(tclk_period * 0.25);
+  endtask
+
+  // read every bank every cycle, hitting regions with a hole per pixel, with updates at full rate
+  task automatic test_virus();
+    region_list_t keys;
+    bit [17:0] key;
+    int quads;
+    real rate;
+    real least_rate;
+    longint cycles;
+    quads = 3000;
+    bench.note("binding slot 1 (16384 x 16384, tail 8) and slot 62 for updates");
+    program_slot(1, make_slot(14, 14, 8, 1'b0));
+    program_slot(62, make_slot(12, 12, 6, 1'b0));
+    bench.note("preloading 32 regions through the update port");
+    for (int region_y = 0; region_y < 4; region_y++) begin
+      for (int region_x = 0; region_x < 8; region_x++) begin
+        key = region_key(1, 0, region_y, region_x);
+        keys.push_back(key);
+        bench.preload(key, stimulus.range(1, 4), stimulus.parity_hole_residency());
+      end
+    end
+    wait_updates();
+    bench.note("warming the four caches");
+    warm_regions(keys, 0, 15);
+    bench.note($sformatf("running %0d quads a pipe at one a cycle with updates at full rate", quads));
+    bench.filler_slot = 62;
+    bench.filler_low_set = 7'h40;
+    bench.filler_high_set = 7'h7f;
+    bench.update_filler = 1'b1;
+    wait_cycles(4);
+    void'(bench.align_plans());
+    bench.open_window();
+    for (int index = 0; index < quads; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(1, 0, stimulus.range(1, 63), stimulus.range(1, 31), 0, 15));
+      end
+    end
+    wait_quads();
+    bench.close_window();
+    bench.update_filler = 1'b0;
+    wait_updates();
+    least_rate = 2.0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      rate = real'(bench.window_beats[pipe]) / real'(bench.window_last[pipe] - bench.window_first[pipe] + 1);
+      if (rate < least_rate) begin
+        least_rate = rate;
+      end
+      if (bench.window_beats[pipe] != quads) begin
+        bench.fail($sformatf("pipe %0d: %0d beats in the window, expected %0d", pipe, bench.window_beats[pipe], quads));
+      end
+    end
+    cycles = bench.window_stop - bench.window_start;
+    $display("FIGURE quads_per_cycle %0.3f", least_rate);
+    $display("FIGURE latency_min_cycles %0d", bench.latency_low);
+    $display("FIGURE latency_max_cycles %0d", bench.latency_high);
+    $display("FIGURE merge_toggle_rate %0.3f", bench.coordinate_toggles / real'(bench.toggle_samples));
+    $display("FIGURE merge_first_toggle_rate %0.3f", bench.first_toggles / real'(bench.toggle_samples));
+    $display("FIGURE merge_shared_taps %0.2f", bench.shared_taps / real'(4 * quads));
+    $display("FIGURE updates_per_cycle %0.3f", real'(bench.window_updates) / real'(cycles));
+    $display("FIGURE cycles %0d", cycles);
+    bench.report_lookups();
+    check_counters();
+  endtask
+
+  // run trilinear quads with a hole in each mip
+  task automatic test_trilinear();
+    region_list_t keys;
+    bit [17:0] key;
+    int quads;
+    real cycles_per_quad;
+    real worst;
+    quads = 400;
+    bench.note("binding slot 2 (4096 x 4096, tail 6, trilinear) and slot 3 (bilinear)");
+    program_slot(2, make_slot(12, 12, 6, 1'b1));
+    program_slot(3, make_slot(12, 12, 6, 1'b0));
+    bench.note("preloading mips 1 and 2 with a hole in every 2x2 block");
+    for (int region_y = 0; region_y < 2; region_y++) begin
+      for (int region_x = 0; region_x < 2; region_x++) begin
+        key = region_key(2, 1, region_y, region_x);
+        keys.push_back(key);
+        bench.preload(key, stimulus.range(2, 4), stimulus.parity_hole_residency());
+      end
+    end
+    key = region_key(2, 2, 0, 0);
+    keys.push_back(key);
+    bench.preload(key, stimulus.range(3, 5), stimulus.parity_hole_residency());
+    wait_updates();
+
+    bench.note("cold caches: trilinear quads every other cycle");
+    void'(bench.align_plans());
+    for (int index = 0; index < 100; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(2, 1, 2 * stimulus.range(1, 7), 2 * stimulus.range(1, 7), 16, 31));
+        bench.plan_gap(pipe, 1);
+      end
+    end
+    wait_quads();
+    wait_cycles(FILL_BOUND_CYCLES);
+    bench.expect_hits(keys);
+
+    bench.note($sformatf("warm caches: %0d trilinear quads a pipe at the full rate", quads));
+    void'(bench.align_plans());
+    bench.open_window();
+    for (int index = 0; index < quads; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(2, 1, 2 * stimulus.range(1, 7), 2 * stimulus.range(1, 7), 16, 31));
+        bench.plan_gap(pipe, 1);
+      end
+    end
+    wait_quads();
+    bench.close_window();
+    worst = 0.0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      cycles_per_quad = real'(bench.window_last[pipe] - bench.window_first[pipe] + 1) / real'(quads);
+      if (cycles_per_quad > worst) begin
+        worst = cycles_per_quad;
+      end
+    end
+    $display("FIGURE trilinear_cycles_per_quad %0.3f", worst);
+    $display("FIGURE latency_min_cycles %0d", bench.latency_low);
+    $display("FIGURE latency_max_cycles %0d", bench.latency_high);
+
+    bench.note("quads in the cycle after a trilinear quad are dropped and counted");
+    clear_counters();
+    void'(bench.align_plans());
+    for (int index = 0; index < 30; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(2, 1, 2 * stimulus.range(1, 7), 2 * stimulus.range(1, 7), 16, 31));
+        if (stimulus.range(0, 1) == 1) begin
+          bench.plan_quad(pipe, stimulus.corner_quad(3, 6, 4, 4, 96, 120));
+        end else begin
+          bench.plan_quad(pipe, stimulus.corner_quad(2, 1, 2 * stimulus.range(1, 7), 2 * stimulus.range(1, 7), 16, 31));
+        end
+        bench.plan_gap(pipe, pipe);
+      end
+    end
+    check_counters();
+
+    // The second pass must carry the first pass's clamp and the reverse,
+    // so each mip in turn is made fully resident.
+    for (int whole = 2; whole >= 1; whole--) begin
+      bench.note($sformatf("a hole in one mip only: mip %0d fully resident", whole));
+      foreach (keys[index]) begin
+        bench.preload(keys[index], int'(keys[index][11:8]) + stimulus.range(1, 3),
+                      int'(keys[index][11:8]) == whole ? '1 : stimulus.parity_hole_residency());
+      end
+      wait_updates();
+      wait_cycles(40);
+      warm_regions(keys, 16, 31);
+      for (int index = 0; index < 100; index++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          bench.plan_quad(pipe, stimulus.corner_quad(2, 1, 2 * stimulus.range(1, 7), 2 * stimulus.range(1, 7), 16, 31));
+          bench.plan_gap(pipe, 1);
+        end
+      end
+      wait_quads();
+    end
+    bench.report_lookups();
+  endtask
+
+  // race misses, fills, updates and lookups
+  task automatic test_coherence();
+    bit [17:0] first_key;
+    bit [17:0] second_key;
+    region_list_t keys;
+    region_list_t pair_keys;
+    bit [17:0] key;
+    bit [17:0] other;
+    longint start;
+    quad_t quad;
+    int total_drops;
+    apb_response_t response;
+    longint overload_start;
+    longint overload_updates;
+
+    bench.note("binding slot 3 (16384 x 16384, tail 8), slot 4 for the overload and slot 62");
+    program_slot(3, make_slot(14, 14, 8, 1'b0));
+    program_slot(4, make_slot(14, 14, 8, 1'b0));
+    program_slot(62, make_slot(12, 12, 6, 1'b0));
+    for (int region_x = 0; region_x < 4; region_x++) begin
+      bench.preload(region_key(3, 0, 0, region_x), 2 + region_x, stimulus.wide());
+    end
+    wait_updates();
+
+    bench.note("two new regions in one quad: the lower bank's is queued and the other dropped");
+    first_key = region_key(3, 0, 0, 1);
+    second_key = region_key(3, 0, 0, 0);
+    quad = stimulus.two_region_quad(3, 0, 8, 2);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.plan_quad(pipe, quad);
+    end
+    wait_quads();
+    wait_cycles(FILL_BOUND_CYCLES);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.pipes[pipe].cache.expect_hit(first_key);
+      bench.pipes[pipe].cache.expect_miss(second_key);
+      bench.plan_quad(pipe, quad);
+    end
+    wait_quads();
+    wait_cycles(FILL_BOUND_CYCLES);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.pipes[pipe].cache.expect_hit(second_key);
+      bench.plan_quad(pipe, quad);
+    end
+    check_counters();
+
+    bench.note("one region missed in 20 cycles in a row takes one entry and drops nothing");
+    key = region_key(3, 0, 0, 2);
+    for (int index = 0; index < 20; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(3, 0, 20, 4, 0, 15));
+      end
+    end
+    wait_quads();
+    wait_cycles(FILL_BOUND_CYCLES);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.pipes[pipe].cache.expect_hit(key);
+      bench.plan_quad(pipe, stimulus.corner_quad(3, 0, 20, 4, 0, 15));
+    end
+    check_counters();
+
+    bench.note("an update of a region lands 0 to 31 cycles after its miss");
+    keys.delete();
+    for (int index = 0; index < 32; index++) begin
+      key = region_key(3, 0, 4 + index / 8, index % 8);
+      keys.push_back(key);
+      bench.preload(key, 1, stimulus.wide());
+    end
+    wait_updates();
+    start = bench.align_plans() + 4;
+    for (int index = 0; index < 32; index++) begin
+      bench.plan_at(index % 4, start + 40 * index, stimulus.region_quad(keys[index], 0, 15));
+      bench.plan_update(stimulus.update_beat(1'b1, int'(keys[index][1:0]), keys[index], stimulus.range(2, 7),
+                                             stimulus.wide()), start + 40 * index + index);
+    end
+    wait_quads();
+    wait_updates();
+    warm_regions(keys, 0, 15);
+    foreach (keys[index]) begin
+      bench.plan_quad(index % 4, stimulus.region_quad(keys[index], 0, 15));
+    end
+    wait_quads();
+
+    bench.note("a fill, an invalidation and a lookup meet on one set");
+    for (int index = 0; index < 40; index++) begin
+      key = region_key(3, 0, 8 + index / 16, index % 16);
+      other = key ^ 18'h00081;
+      pair_keys.push_back(key);
+      pair_keys.push_back(other);
+      bench.preload(key, 2, stimulus.wide());
+      bench.preload(other, 3, stimulus.wide());
+    end
+    wait_updates();
+    start = bench.align_plans() + 4;
+    for (int index = 0; index < 40; index++) begin
+      key = pair_keys[2 * index];
+      other = pair_keys[2 * index + 1];
+      for (int step = 0; step < 64; step++) begin
+        bench.plan_at(index % 4, start + 24 * index + step, stimulus.region_quad(step % 2 == 0 ? key : other, 0, 15));
+      end
+      bench.plan_update(stimulus.update_beat(1'b1, int'(key[1:0]), key, stimulus.range(1, 6), stimulus.wide()),
+                        start + 24 * index + 8 + index);
+    end
+    wait_quads();
+    wait_updates();
+    warm_regions(pair_keys, 0, 15);
+    foreach (pair_keys[index]) begin
+      bench.plan_quad(index % 4, stimulus.region_quad(pair_keys[index], 0, 15));
+    end
+    wait_quads();
+
+    bench.note("back-to-back updates of one region under lookups every cycle");
+    key = region_key(3, 0, 12, 5);
+    other = key ^ 18'h00081;
+    bench.preload(key, 1, stimulus.wide());
+    wait_updates();
+    start = bench.align_plans();
+    for (int step = 0; step < 160; step++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(3, 0, 8 * 5 + 4, 8 * 12 + 4, 0, 15));
+      end
+    end
+    for (int step = 0; step < 60; step++) begin
+      case (step % 5)
+        0: bench.plan_update(stimulus.update_beat(1'b0, int'(key[1:0]), key, 0, '0), start);
+        1: bench.plan_update(stimulus.update_beat(1'b1, 3 - int'(key[1:0]), key, stimulus.range(0, 8), stimulus.wide()),
+                             start);
+        2: bench.plan_update(stimulus.update_beat(1'b1, int'(key[1:0]), other, stimulus.range(0, 8), stimulus.wide()),
+                             start);
+        default: bench.plan_update(stimulus.update_beat(1'b1, int'(key[1:0]), key, stimulus.range(0, 8),
+                                                        stimulus.wide()), start);
+      endcase
+    end
+    wait_quads();
+    wait_updates();
+    keys.delete();
+    keys.push_back(key);
+    warm_regions(keys, 0, 15);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.plan_quad(pipe, stimulus.corner_quad(3, 0, 8 * 5 + 4, 8 * 12 + 4, 0, 15));
+    end
+    check_counters();
+    clear_counters();
+
+    bench.note("overload: a new region every cycle on every pipe with updates at full rate");
+    bench.filler_slot = 62;
+    bench.filler_low_set = 7'h00;
+    bench.filler_high_set = 7'h7f;
+    bench.update_filler = 1'b1;
+    void'(bench.align_plans());
+    overload_start = bench.updates_accepted;
+    for (int index = 0; index < 200; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        key = 18'((index * 37 + pipe * 61) % 256);
+        bench.plan_quad(pipe, stimulus.region_quad(region_key(4, 0, int'(key[7:4]), int'(key[3:0])), 0, 15));
+      end
+    end
+    wait_quads();
+    bench.update_filler = 1'b0;
+    overload_updates = bench.updates_accepted - overload_start;
+    wait_updates();
+    wait_cycles(FILL_BOUND_CYCLES);
+    check_counters();
+    total_drops = 0;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      apb_do(1'b0, 12'h020 + 12'(4 * pipe), '0, response);
+      total_drops += int'(response.data);
+    end
+    bench.note($sformatf("overload: %0d cycles with a dropped miss over the pipes, %0d updates", total_drops,
+                         overload_updates));
+    if (total_drops < 3 * 200 + int'(overload_updates) - 4 * 32 - 64) begin
+      bench.fail($sformatf("only %0d dropped misses under an overload that the fill path cannot serve", total_drops));
+    end
+    clear_counters();
+    check_counters();
+
+    bench.note("the pipes recover: fresh regions hit after one miss each");
+    keys.delete();
+    for (int index = 0; index < 16; index++) begin
+      key = region_key(4, 0, index, (3 * index) % 16);
+      keys.push_back(key);
+      bench.preload(key, stimulus.range(1, 7), stimulus.wide());
+    end
+    wait_updates();
+    wait_cycles(40);
+    warm_regions(keys, 0, 15);
+    foreach (keys[index]) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.region_quad(keys[index], 0, 15));
+      end
+    end
+    check_counters();
+    bench.report_lookups();
+  endtask
+
+  // plan corner quads of slot 5 at mips below a level
+  task automatic plan_slot_five(int mips, int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      for (int mip = 0; mip < mips; mip++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          bench.plan_quad(pipe, stimulus.corner_quad(5, mip, stimulus.range(1, 12) >> (mip > 2 ? 2 : 0),
+                                                     stimulus.range(1, 12) >> (mip > 2 ? 2 : 0), 16 * mip, 16 * mip + 15));
+          bench.plan_quad(pipe, stimulus.random_quad(5, 0));
+          bench.plan_gap(pipe, 3);
+        end
+      end
+      wait_quads();
+      wait_cycles(FILL_BOUND_CYCLES);
+    end
+  endtask
+
+  // rebind a slot after the MMU removes its regions
+  task automatic test_rebind();
+    region_list_t keys;
+    bit [17:0] key;
+    bench.note("binding slot 5 (4096 x 4096, tail 5) with two regions present");
+    program_slot(5, make_slot(12, 12, 5, 1'b0));
+    for (int region_x = 0; region_x < 2; region_x++) begin
+      key = region_key(5, 0, 0, region_x);
+      keys.push_back(key);
+      bench.preload(key, 2, stimulus.parity_hole_residency());
+    end
+    wait_updates();
+
+    bench.note("caching present and absent regions at mips 0 to 4");
+    plan_slot_five(5, 3);
+
+    bench.note("removing the present regions, then rebinding slot 5 to 16384 x 16384 with tail 8");
+    foreach (keys[index]) begin
+      bench.plan_update(stimulus.update_beat(1'b0, int'(keys[index][1:0]), keys[index], 0, '0), 0);
+    end
+    wait_updates();
+    wait_cycles(40);
+    program_slot(5, make_slot(14, 14, 8, 1'b0));
+    plan_slot_five(8, 2);
+
+    bench.note("rebinding slot 5 to 1024 x 1024 with tail 2 and trilinear");
+    program_slot(5, make_slot(10, 10, 2, 1'b1));
+    for (int index = 0; index < 40; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad(5, index % 3));
+        bench.plan_gap(pipe, 1);
+      end
+    end
+    wait_quads();
+
+    bench.note("rebinding slot 5 back to 4096 x 4096 with tail 5: cached absent regions take the new tail");
+    program_slot(5, make_slot(12, 12, 5, 1'b0));
+    plan_slot_five(6, 2);
+    check_counters();
+    bench.report_lookups();
+  endtask
+
+  // try the edge cases of the footprint, bank select and clamp
+  task automatic test_edge();
+    int slot_index;
+    bench.note("binding slots of assorted shapes");
+    program_slot(10, make_slot(14, 14, 8, 1'b0));
+    program_slot(11, make_slot(12, 8, 3, 1'b0));
+    program_slot(12, make_slot(0, 0, 0, 1'b0));
+    program_slot(13, make_slot(8, 14, 8, 1'b0));
+    program_slot(14, make_slot(11, 11, 0, 1'b0));
+    program_slot(15, make_slot(14, 14, 8, 1'b1));
+    program_slot(16, make_slot(7, 7, 0, 1'b1));
+    program_slot(17, make_slot(14, 13, 8, 1'b0));
+
+    bench.note("preloading regions of slots 10, 11, 13, 15 and 17 at low mips");
+    for (int mip = 0; mip < 4; mip++) begin
+      for (int region = 0; region < 6; region++) begin
+        bench.preload(region_key(10, mip, region % 2, region / 2), stimulus.range(0, 8), stimulus.wide());
+        bench.preload(region_key(15, mip, region / 3, region % 3), stimulus.range(0, 8), stimulus.wide());
+        bench.preload(region_key(17, mip, region % 3, region / 3), stimulus.range(0, 15), stimulus.wide());
+      end
+      bench.preload(region_key(11, mip, 0, mip), stimulus.range(0, 3), stimulus.wide());
+      bench.preload(region_key(13, mip, mip, 0), stimulus.range(0, 8), stimulus.wide());
+    end
+    wait_updates();
+
+    bench.note("LODs in the tail, beyond the last mip and with fractions");
+    for (int index = 0; index < 120; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        slot_index = stimulus.range(10, 17);
+        bench.plan_quad(pipe, stimulus.random_quad(slot_index, index % 3));
+      end
+    end
+    wait_quads();
+
+    bench.note("quads that straddle an integer LOD and quads wider than 2x2 tiles");
+    for (int index = 0; index < 200; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        slot_index = (index % 2 == 0) ? 10 : 17;
+        bench.plan_quad(pipe, stimulus.random_quad(slot_index, 1));
+        bench.plan_quad(pipe, stimulus.edge_quad(slot_index));
+      end
+    end
+    wait_quads();
+    wait_cycles(FILL_BOUND_CYCLES);
+    for (int index = 0; index < 200; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.edge_quad(index % 2 == 0 ? 10 : 17));
+        bench.plan_quad(pipe, stimulus.edge_quad(11 + 2 * (index % 2)));
+      end
+    end
+    wait_quads();
+
+    bench.note("texture edges and wrap");
+    for (int index = 0; index < 100; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        slot_index = stimulus.range(10, 17);
+        bench.plan_quad(pipe, stimulus.wrap_quad(slot_index, bench.slot_of(slot_index)));
+      end
+    end
+    wait_quads();
+
+    bench.note("quads right after trilinear quads");
+    clear_counters();
+    for (int index = 0; index < 60; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad((index % 2 == 0) ? 15 : 16, 1));
+        bench.plan_quad(pipe, stimulus.random_quad(stimulus.range(10, 17), index % 3));
+        bench.plan_gap(pipe, stimulus.range(0, 2));
+      end
+    end
+    check_counters();
+    bench.report_lookups();
+  endtask
+
+  // mix random quads, updates and counter reads
+  task automatic test_random();
+    region_list_t keys;
+    bit [17:0] key;
+    int slot_index;
+    bench.note("binding five slots and preloading regions");
+    program_slot(8, make_slot(14, 14, 8, 1'b0));
+    program_slot(9, make_slot(12, 10, 5, 1'b1));
+    program_slot(10, make_slot(9, 9, 2, 1'b0));
+    program_slot(11, make_slot(14, 7, 7, 1'b0));
+    program_slot(12, make_slot(0, 0, 0, 1'b0));
+    for (int index = 0; index < 48; index++) begin
+      slot_index = stimulus.range(8, 11);
+      key = region_key(slot_index, stimulus.range(0, 2), stimulus.range(0, 1), stimulus.range(0, 1));
+      keys.push_back(key);
+      bench.plan_update(stimulus.update_beat(1'b1, stimulus.range(0, 3), key,
+                                             stimulus.range(0, 9) == 9 ? 15 : stimulus.range(0, 7), stimulus.wide()), 0);
+    end
+    wait_updates();
+    bench.noisy_idle = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      bench.note($sformatf("round %0d: random quads with random updates of the regions in use", round));
+      void'(bench.align_plans());
+      for (int index = 0; index < 400; index++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (stimulus.range(0, 9) < 7) begin
+            slot_index = stimulus.range(8, 12);
+            if (stimulus.range(0, 3) == 0) begin
+              bench.plan_quad(pipe, stimulus.random_quad(slot_index, stimulus.range(0, 2)));
+            end else begin
+              bench.plan_quad(pipe, stimulus.near_key_quad(keys[stimulus.range(0, keys.size() - 1)]));
+            end
+          end else begin
+            bench.plan_gap(pipe, 1);
+          end
+        end
+        if (stimulus.range(0, 3) == 0) begin
+          key = keys[stimulus.range(0, keys.size() - 1)];
+          bench.plan_update(stimulus.update_beat(stimulus.range(0, 4) != 0, stimulus.range(0, 3), key,
+                                                 stimulus.range(0, 8), stimulus.wide()), 0);
+        end
+      end
+      wait_quads();
+      wait_updates();
+      check_counters();
+      clear_counters();
+    end
+    bench.noisy_idle = 1'b0;
+    bench.report_lookups();
+  endtask
+
+  // APB map, errors and counters
+  task automatic test_apb();
+    bit [11:0] unmapped[$];
+    bench.note("ID and STATUS");
+    check_read(12'h000);
+    check_read(12'h004);
+    bench.note("writes to read-only registers are refused");
+    check_write(12'h000, stimulus.word());
+    check_write(12'h004, stimulus.word());
+    check_read(12'h000);
+    check_read(12'h004);
+
+    bench.note("every slot register, written and read back");
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_write(12'h100 + 12'(4 * slot), {19'd0, stimulus.random_slot()});
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_read(12'h100 + 12'(4 * slot));
+    end
+
+    bench.note("refused slot writes leave the register as it was");
+    check_write(12'h100 + 12'(4 * 7), {19'd0, make_slot(15, 3, 0, 1'b0)});
+    check_write(12'h100 + 12'(4 * 8), {19'd0, make_slot(3, 15, 0, 1'b1)});
+    check_write(12'h100 + 12'(4 * 9), {19'd0, make_slot(5, 6, 7, 1'b0)});
+    check_write(12'h100 + 12'(4 * 10), {19'd0, make_slot(14, 14, 9, 1'b0)});
+    check_write(12'h100 + 12'(4 * 11), {19'd0, make_slot(12, 2, 13, 1'b1)});
+    check_write(12'h100 + 12'(4 * 12), {19'd0, make_slot(0, 0, 1, 1'b0)});
+    for (int slot = 7; slot < 13; slot++) begin
+      check_read(12'h100 + 12'(4 * slot));
+    end
+    bench.note("edge values are taken");
+    check_write(12'h100 + 12'(4 * 13), {19'd0, make_slot(14, 14, 8, 1'b1)});
+    check_write(12'h100 + 12'(4 * 14), {19'd0, make_slot(0, 3, 3, 1'b0)});
+    check_write(12'h100 + 12'(4 * 15), {19'd0, make_slot(0, 0, 0, 1'b1)});
+    check_write(12'h100 + 12'(4 * 16), {19'd0, make_slot(14, 0, 8, 1'b0)});
+    for (int slot = 13; slot < 17; slot++) begin
+      check_read(12'h100 + 12'(4 * slot));
+    end
+
+    bench.note("unmapped and misaligned addresses");
+    unmapped = '{12'h008, 12'h00c, 12'h030, 12'h034, 12'h0fc, 12'h200, 12'h204, 12'h400, 12'hffc, 12'h001, 12'h002,
+                 12'h003, 12'h011, 12'h101, 12'h102, 12'h1ff, 12'h206};
+    for (int index = 0; index < 8; index++) begin
+      unmapped.push_back(12'h200 + 12'(stimulus.range(0, 895) * 4));
+    end
+    foreach (unmapped[index]) begin
+      check_read(unmapped[index]);
+      check_write(unmapped[index], {19'd0, stimulus.random_slot()});
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      check_read(12'h100 + 12'(4 * slot));
+    end
+    check_read(12'h010);
+
+    bench.note("counters: quad drops and miss drops per pipe, cleared by any write");
+    program_slot(20, make_slot(14, 14, 8, 1'b1));
+    program_slot(21, make_slot(14, 14, 8, 1'b0));
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      for (int index = 0; index <= pipe; index++) begin
+        bench.plan_quad(pipe, stimulus.corner_quad(20, 0, stimulus.range(1, 100), stimulus.range(1, 100), 128, 200));
+        bench.plan_quad(pipe, stimulus.random_quad(21, 0));
+        bench.plan_gap(pipe, 2);
+      end
+      for (int index = 0; index < 2 * pipe + 1; index++) begin
+        bench.plan_quad(pipe, stimulus.two_region_quad(21, 0, 16 * index + 8, 8 * pipe + 2));
+        bench.plan_gap(pipe, 3);
+      end
+    end
+    check_counters();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (bench.pipes[pipe].quad_drops != pipe + 1 || bench.pipes[pipe].cache.drop_low != 2 * pipe + 1) begin
+        bench.fail($sformatf("bench: pipe %0d planned %0d quad drops and %0d miss drops", pipe,
+                             bench.pipes[pipe].quad_drops, bench.pipes[pipe].cache.drop_low));
+      end
+    end
+    clear_counters();
+    check_counters();
+  endtask
+
+  // Drive every counter past its limit. Every three cycles a quad reads two
+  // regions that the pipe has not seen for a long time (one miss is dropped),
+  // then a trilinear quad in its tail, then a quad that is dropped.
+  task automatic test_saturate();
+    apb_response_t response;
+    longint start;
+    quad_t pairs[$];
+    int rounds;
+    for (int slot = 0; slot < 63; slot++) begin
+      check_write(12'h100 + 12'(4 * slot), {19'd0, make_slot(14, 14, 8, 1'b0)});
+    end
+    check_write(12'h100 + 12'(4 * 63), {19'd0, make_slot(14, 14, 8, 1'b1)});
+    wait_cycles(40);
+    for (int mip = 0; mip < 4; mip++) begin
+      for (int slot = 0; slot < 63; slot++) begin
+        for (int row = 0; row < (16 >> mip); row++) begin
+          for (int pair = 0; pair < (8 >> mip); pair++) begin
+            pairs.push_back(stimulus.two_region_quad(slot, mip, 16 * pair + 8, 8 * row + 2));
+          end
+        end
+      end
+    end
+    clear_counters();
+    rounds = 66000;
+    bench.note($sformatf("%0d rounds over %0d region pairs", rounds, pairs.size()));
+    start = bench.align_plans();
+    for (int index = 0; index < rounds; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_at(pipe, start + 3 * index, pairs[(index + 997 * pipe) % pairs.size()]);
+        bench.plan_at(pipe, start + 3 * index + 1, stimulus.corner_quad(63, 9, 4, 4, 144, 150));
+        bench.plan_at(pipe, start + 3 * index + 2, stimulus.random_quad(0, 2));
+      end
+      if (index % 2048 == 0) begin
+        while (cycle + 10000 < start + 3 * index) begin
+          @(negedge tclk);
+        end
+      end
+    end
+    check_counters();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      apb_do(1'b0, 12'h020 + 12'(4 * pipe), '0, response);
+      bench.note($sformatf("pipe %0d: MISS_DROPS reads %0d after %0d to %0d dropping cycles", pipe, response.data,
+                           bench.pipes[pipe].cache.drop_low, bench.pipes[pipe].cache.drop_high));
+      if (bench.pipes[pipe].quad_drops != COUNTER_LIMIT) begin
+        bench.fail($sformatf("bench: pipe %0d planned only %0d quad drops", pipe, bench.pipes[pipe].quad_drops));
+      end
+    end
+    clear_counters();
+    check_counters();
+  endtask
+
+  // run the memory BIST from reset
+  task automatic test_bist();
+    longint start;
+    apb_response_t response;
+    bench.note("running the memory BIST engines after reset");
+    bench.forbid_beats = 1'b1;
+    start = cycle;
+    for (int index = 0; index < 50; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad(0, 2));
+      end
+    end
+    bench.plan_update(stimulus.update_beat(1'b1, 0, 18'h1, 0, '1), 0);
+    while (mbist_done !== 1'b1 && cycle < start + 200000) begin
+      @(negedge tclk);
+      if (mbist_fail !== 1'b0) begin
+        bench.fail($sformatf("mbist_fail is %b", mbist_fail));
+        break;
+      end
+    end
+    if (mbist_done !== 1'b1) begin
+      bench.fail("mbist_done did not rise");
+    end
+    bench.note($sformatf("BIST done after %0d cycles", cycle - start));
+    $display("FIGURE bist_cycles %0d", cycle - start);
+    wait_cycles(100);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
+      bench.fail($sformatf("after BIST: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    end
+    apb_do(1'b0, 12'h004, '0, response);
+    if (response.outcome != APB_DONE) begin
+      bench.fail("STATUS read in BIST mode did not complete");
+    end else if (response.error) begin
+      bench.note("STATUS answers pslverr in BIST mode");
+    end else if (response.data[7:1] !== 7'b0000001) begin
+      bench.fail($sformatf("STATUS reads %h after a passing BIST", response.data));
+    end
+
+    bench.note("back to functional mode through a reset of both clocks");
+    bench.forbid_beats = 1'b0;
+    bench.update_queue.delete();
+    align_to_tclk();
+    trst_n = 1'b0;
+    prst_n = 1'b0;
+    bench.tclk_reset_started();
+    #10;
+    mbist_mode = 1'b0;
+    #20;
+    trst_n = 1'b1;
+    prst_n = 1'b1;
+    bench.tclk_released_at = cycle;
+    wait_ready();
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      bench.fail($sformatf("after reset to functional mode: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+    end
+    check_read(12'h004);
+    program_slot(1, make_slot(12, 12, 4, 1'b0));
+    for (int index = 0; index < 40; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad(1, index % 3));
+      end
+    end
+    check_counters();
+  endtask
+
+  // keep traffic going for the reset runs
+  task automatic traffic(int slot_index, int trilinear_slot);
+    while (traffic_on) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (bench.quad_plan[pipe].size() < 4) begin
+          if (stimulus.range(0, 3) != 0) begin
+            bench.plan_quad(pipe, stimulus.near_key_quad(region_key(stimulus.range(0, 4) == 0 ? trilinear_slot : slot_index,
+                                                                    stimulus.range(0, 2), stimulus.range(0, 1),
+                                                                    stimulus.range(0, 1))));
+          end else begin
+            bench.plan_gap(pipe, 1);
+          end
+        end
+      end
+      if (bench.update_queue.size() < 2 && stimulus.range(0, 2) == 0) begin
+        bench.plan_update(stimulus.update_beat(1'b1, stimulus.range(0, 3),
+                                               region_key(slot_index, stimulus.range(0, 2), stimulus.range(0, 1),
+                                                          stimulus.range(0, 1)), stimulus.range(0, 5), stimulus.wide()), 0);
+      end
+      @(negedge tclk);
+    end
+  endtask
+
+  task automatic setup_traffic_slots();
+    program_slot(20, make_slot(12, 12, 5, 1'b0));
+    program_slot(21, make_slot(12, 12, 5, 1'b1));
+    for (int mip = 0; mip < 3; mip++) begin
+      for (int region = 0; region < 4; region++) begin
+        bench.preload(region_key(20, mip, region / 2, region % 2), stimulus.range(0, 5), stimulus.wide());
+        bench.preload(region_key(21, mip, region / 2, region % 2), stimulus.range(0, 5), stimulus.wide());
+      end
+    end
+    wait_updates();
+  endtask
+
+  // reset each clock alone and both, in mid-traffic, at the minimum length
+  task automatic test_reset();
+    int kind;
+    bit tclk_side;
+    bit pclk_side;
+    bit [31:0] kept;
+    bit write_known;
+    apb_response_t written;
+    apb_response_t response;
+    string names[3];
+    names = '{"trst_n", "prst_n", "trst_n and prst_n"};
+    setup_traffic_slots();
+    check_write(12'h100 + 12'(4 * 40), {19'd0, make_slot(9, 9, 4, 1'b0)});
+    for (int round = 0; round < 6; round++) begin
+      kind = round % 3;
+      tclk_side = kind != 1;
+      pclk_side = kind != 0;
+      bench.note($sformatf("reset of %s for 30 ns in mid-traffic", names[kind]));
+      traffic_on = 1'b1;
+      fork
+        traffic(20, 21);
+      join_none
+      wait_cycles(stimulus.range(150, 400));
+
+      // start an APB write of slot 40 that the reset may meet
+      kept = {19'd0, stimulus.random_slot()};
+      fork
+        apb_do(1'b1, 12'h100 + 12'(4 * 40), kept, written);
+        begin
+          #(stimulus.range(0, 40));
+          align_to_tclk();
+          pulse_reset(tclk_side, pclk_side, 30.0);
+        end
+      join
+      write_known = written.outcome == APB_DONE || tclk_side;
+      if (written.outcome == APB_DONE && !written.error && (!tclk_side || written.finished > reset_fell_at)) begin
+        bench.slot_registers[40] = kept[12:0];
+      end
+
+      // access APB in the first cycle after the reset ends
+      apb_do(1'b0, 12'h100 + 12'(4 * 20), '0, response);
+      if (response.outcome != APB_DONE) begin
+        bench.fail($sformatf("APB read in the first cycle after the reset: %s", response.outcome.name()));
+      end else if (tclk_side) begin
+        if (!response.error) begin
+          bench.fail("APB read during the sweep gave no pslverr");
+        end
+        if (response.waits > SWEEP_ANSWER_WAITS) begin
+          bench.fail($sformatf("APB read during the sweep took %0d wait states", response.waits));
+        end
+      end else if (response.error || response.data !== {19'd0, bench.slot_registers[20]}) begin
+        bench.fail($sformatf("APB read after prst_n: pslverr %0d, SLOT 20 %h, expected %h", response.error,
+                             response.data, bench.slot_registers[20]));
+      end
+
+      if (tclk_side) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          bench.ready_quad[pipe] = stimulus.random_quad(0, 0);
+          bench.ready_quad_set[pipe] = 1'b1;
+        end
+        wait_ready();
+        traffic_on = 1'b0;
+        wait_quads();
+        wait_updates();
+        bench.note("after the sweep: registers at reset values");
+        check_read(12'h004);
+        check_read(12'h100 + 12'(4 * 20));
+        check_read(12'h100 + 12'(4 * 40));
+        check_counters();
+        check_write(12'h100 + 12'(4 * 40), {19'd0, make_slot(9, 9, 4, 1'b0)});
+        setup_traffic_slots();
+      end else begin
+        traffic_on = 1'b0;
+        wait_quads();
+        apb_do(1'b0, 12'h100 + 12'(4 * 40), '0, response);
+        if (response.error || (response.data !== {19'd0, bench.slot_registers[40]}
+                               && (write_known || response.data !== kept))) begin
+          bench.fail($sformatf("SLOT 40 after prst_n reads %h, expected %h%s", response.data, bench.slot_registers[40],
+                               write_known ? "" : $sformatf(" or %h", kept)));
+        end
+        bench.slot_registers[40] = response.data[12:0];
+        check_counters();
+        check_read(12'h004);
+      end
+    end
+  endtask
+
+  // reset in every cycle of an APB write between the clocks
+  task automatic test_reset_apb();
+    bit tclk_side;
+    bit pclk_side;
+    bit [31:0] value;
+    bit write_known;
+    apb_response_t written;
+    apb_response_t response;
+    longint apb_start;
+    int span;
+    program_slot(30, make_slot(10, 10, 3, 1'b0));
+
+    // measure one transfer in tclk cycles
+    apb_start = cycle;
+    check_write(12'h100 + 12'(4 * 31), {19'd0, make_slot(11, 11, 4, 1'b0)});
+    span = int'(cycle - apb_start) + 2;
+    bench.note($sformatf("an APB write takes %0d tclk cycles; resetting at each of %0d offsets", cycle - apb_start,
+                         span));
+    for (int kind = 0; kind < 3; kind++) begin
+      tclk_side = kind != 1;
+      pclk_side = kind != 0;
+      for (int offset = 0; offset < span; offset++) begin
+        value = {19'd0, stimulus.random_slot()};
+        fork
+          apb_do(1'b1, 12'h100 + 12'(4 * 31), value, written);
+          begin
+            @(negedge pclk);
+            #(0.45 + real'(offset));
+            pulse_reset(tclk_side, pclk_side, 30.0);
+          end
+        join
+
+        // settle the held or aborted write
+        if (tclk_side && !pclk_side && written.outcome != APB_DONE) begin
+          bench.fail($sformatf("offset %0d: the write held through trst_n did not complete (%s)", offset,
+                               written.outcome.name()));
+        end
+        write_known = written.outcome == APB_DONE || tclk_side;
+        if (written.outcome == APB_DONE && !written.error && (!tclk_side || written.finished > reset_fell_at)) begin
+          bench.slot_registers[31] = value[12:0];
+        end
+
+        // access APB in the first cycle after the reset ends
+        apb_do(1'b0, 12'h100 + 12'(4 * 30), '0, response);
+        if (response.outcome != APB_DONE) begin
+          bench.fail($sformatf("offset %0d: read after the reset did not complete (%s)", offset,
+                               response.outcome.name()));
+        end else if (tclk_side && (!response.error || response.waits > SWEEP_ANSWER_WAITS)) begin
+          bench.fail($sformatf("offset %0d: read during the sweep gave pslverr %0d after %0d waits", offset,
+                               response.error, response.waits));
+        end else if (!tclk_side && (response.error || response.data !== {19'd0, bench.slot_registers[30]})) begin
+          bench.fail($sformatf("offset %0d: read after prst_n gave pslverr %0d, %h", offset, response.error,
+                               response.data));
+        end
+
+        // check that no write was repeated or lost across the reset
+        if (tclk_side) begin
+          wait_ready();
+          check_read(12'h100 + 12'(4 * 31));
+        end else begin
+          apb_do(1'b0, 12'h100 + 12'(4 * 31), '0, response);
+          if (response.error || (response.data !== {19'd0, bench.slot_registers[31]}
+                                 && (write_known || response.data !== value))) begin
+            bench.fail($sformatf("offset %0d: SLOT 31 after prst_n reads %h, expected %h%s", offset, response.data,
+                                 bench.slot_registers[31], write_known ? "" : $sformatf(" or %h", value)));
+          end
+          bench.slot_registers[31] = response.data[12:0];
+        end
+
+        // check that the handshake still works
+        check_write(12'h100 + 12'(4 * 31), {19'd0, stimulus.random_slot()});
+        check_read(12'h100 + 12'(4 * 31));
+      end
+      bench.note($sformatf("reset of %s at %0d offsets done", kind == 0 ? "trst_n" : kind == 1 ? "prst_n" : "both",
+                           span));
+    end
+    check_counters();
+  endtask
+
+  // report the verdict
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    bench.note($sformatf("%0d beats checked, %0d updates accepted, %0d cycles", bench.beats_checked,
+                         bench.updates_accepted, cycle));
+    if (bench.errors > 0) begin
+      $display("BENCH FAIL: %0d errors", bench.errors);
+      $error("%0d errors", bench.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // run the selected test
+  initial begin
+    string test_name;
+    longint seed;
+    real watchdog_ns;
+    test_name = "virus";
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = longint'($urandom());
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      qin_valid[pipe] = 1'b0;
+      qin_data[pipe] = '0;
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    upd_valid = 1'b0;
+    upd_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    mbist_mode = test_name == "bist";
+    trst_n = 1'b0;
+    prst_n = 1'b0;
+    bench = new(test_name, seed);
+    stimulus = bench.stimulus;
+    bench.tclk_reset_started();
+
+    watchdog_ns = test_name == "saturate" ? 2000000.0 : 400000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        bench.fail($sformatf("watchdog: the run passed %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    // reset both clocks from power-up
+    bench.note($sformatf("seed %0d, tclk period %0.3f ns", seed, tclk_period));
+    #30.25;
+    trst_n = 1'b1;
+    prst_n = 1'b1;
+    bench.tclk_released_at = cycle;
+    if (test_name != "bist") begin
+      wait_ready();
+      bench.note($sformatf("tclk ready %0d cycles after reset", cycle - bench.tclk_released_at));
+    end
+    case (test_name)
+      "virus": test_virus();
+      "trilinear": test_trilinear();
+      "coherence": test_coherence();
+      "reset": test_reset();
+      "reset_apb": test_reset_apb();
+      "apb": test_apb();
+      "bist": test_bist();
+      "rebind": test_rebind();
+      "edge": test_edge();
+      "random": test_random();
+      "saturate": test_saturate();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quads();
+    if (test_name != "bist" && (mbist_done !== 1'b0 || mbist_fail !== 1'b0)) begin
+      bench.fail($sformatf("mbist_done %b and mbist_fail %b in functional mode", mbist_done, mbist_fail));
+    end
+    finish_run();
+  end
+
+endmodule
