@@ -1,0 +1,38 @@
+#!/bin/bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# run one check and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+step lock signoff lock
+step function-srr_pipe signoff run signoff/srr_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci.srr_pipe
+step function-umber_srr signoff run signoff/umber_srr.toml --only lock,design,bench,mutants --out build/signoff/ci.umber_srr
+step flow-srr_pipe make ci-flow
+step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case
+step equivalence-srr_pipe make equiv-srr_pipe
+step early-srr_pipe make early-srr_pipe
+step early-umber_srr make early-umber_srr
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
