@@ -84,7 +84,8 @@
   "model": "tb/srr_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "srr_pipe"
   ],
   "platform": "asap7",
   "flow": {
