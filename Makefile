@@ -103,3 +103,12 @@ check-floorplan-case:
 	fi
 
 FORCE:
+
+# landing checks, as CI runs them
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C protocol model

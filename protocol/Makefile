@@ -1,0 +1,5 @@
+# Protocol models
+
+.PHONY: model
+model:
+	./run_models.sh
