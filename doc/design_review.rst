@@ -4,7 +4,8 @@ Umber-SRR design review
 Before design work began, the plan was reviewed against the targets of the
 block by working concrete cases through it. The findings fall into ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). A second
-review of the plan added four cases (S). A finding is high where the design
+review of the plan added four cases (S), and the protocol model added one
+(P). A finding is high where the design
 fails or a limit of the specification is missed, and medium where it would
 force a large rework later. Each row gives the fix that the plan took, or the
 reason for none, and the test or run that covers it.
@@ -171,3 +172,14 @@ reason for none, and the test or run that covers it.
        a checkerboard.
      - IR sign-off of the top with the array as sources, floorplan check
        script
+   * - P1
+     - Found by the cycle model of the lookup pipeline. A fill writes one way
+       of a set while a quad reads that set. The wrapper forwards only the
+       written way, so the other way's valid bit and tag come from the macro,
+       whose views do not define a read that meets a write. A quad can then
+       hit a wrong way or miss a resident one.
+     - high
+     - Fixed. The wrapper reads every way whose valid bit the write leaves
+       out as invalid, which costs one more miss and fill of that region.
+     - Protocol model runs ``pipeline`` and ``pipeline_unhidden_way``;
+       coherence run

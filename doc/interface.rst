@@ -438,6 +438,13 @@ holds the key hits, and the fill carries its min-LOD and residency. Without a
 hit the fill carries min-LOD 15 and no resident tile, so the region is cached
 as absent.
 
+Fills take a bounded time, whatever the other pipes and the update port do.
+When a lookup queues an entry in a pipe whose queue holds no other waiting
+entry, the fill is written within 32 cycles, so a lookup of the region 32 or
+more cycles later hits, unless an invalidation or another fill of the set has
+replaced it since. A pipe's queue is served at least one entry every 32
+cycles, so a queue of n entries is filled within 32 n cycles.
+
 Updates
 ~~~~~~~
 
@@ -570,8 +577,12 @@ Requests that meet
      - Outcome
    * - A lookup reads a set of a bank in the cycle in which a fill or an
        invalidation writes that set
-     - The read returns the new word, because the bank forwards the masked
-       write data to the read.
+     - The read returns the written bits from the write, because the bank
+       forwards the masked write data to the read. The macro does not define
+       the rest of the word in that cycle, so a way whose valid bit the write
+       leaves out reads as invalid. An invalidation reads as two invalid ways.
+       A fill reads as the filled way and an invalid other way, whose region
+       then misses once more and is filled again.
    * - A fill and an invalidation for one pipe and one set
      - They never share a cycle, because the channel carries one message a
        cycle. The pipe writes them in their order on the channel.
@@ -713,7 +724,7 @@ ignored or processed, and their results are not defined.
    ``trst_n`` released                         Block ready, ``upd_ready`` high             260 tclk edges              
    Block ready                                 First APB transfer answered without error   at most 3 pclk cycles       
    ``prst_n`` released                         Bridge takes a transfer                     2 pclk edges                
-   ``trst_n`` released in bist mode            ``mbist_done`` high                         about 2,680 tclk cycles     
+   ``trst_n`` released in bist mode            ``mbist_done`` high                         2,560 to 2,700 tclk cycles  
    ==========================================  ==========================================  ============================
 
 
@@ -737,7 +748,10 @@ Memory BIST
 
 In bist mode five engines run March C- once after reset is released. Each
 pipe tests its four banks through their write and read ports, and one engine
-tests the four store memories. ``mbist_done`` rises when all five are done,
-and ``mbist_fail`` is valid with it. Both hold until reset. STATUS gives the
-same result and which engine failed. In bist mode no quad or update is
-accepted, quads are not counted and ``upd_ready`` stays low.
+tests the four store memories. The store memories have a single port, so
+their engine spends a cycle on each of the ten operations on each of the 256
+words, and that sets the time to ``mbist_done`` (section Sweep).
+``mbist_done`` rises when all five are done, and ``mbist_fail`` is valid with
+it. Both hold until reset. STATUS gives the same result and which engine
+failed. In bist mode no quad or update is accepted, quads are not counted and
+``upd_ready`` stays low.

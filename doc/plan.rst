@@ -78,8 +78,10 @@ valid or write enables.
 
 The project models each SRAM from its Liberty pins, and in that model a write
 replaces the bits under the mask. The bank wrapper forwards the masked write
-data to a read of the same word in the same cycle, so no result rests on what
-the macro does in that case.
+data to a read of the same word in the same cycle, and it reads every way
+whose valid bit the write leaves out as invalid, so no result rests on what
+the macro does in that case. The protocol model found that forwarding the
+masked bits alone left the other way of a filled set to the macro.
 
 
 Clocks and resets

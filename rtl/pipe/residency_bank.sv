@@ -16,6 +16,8 @@ module residency_bank (
   logic        collision;
   logic [63:0] forward_mask;
   logic [63:0] forward_word;
+  logic [1:0]  hidden_way;
+  logic [63:0] hidden_valid;
 
   fakeregfile_128x64 u_regfile (
     .rclk      (clk),
@@ -40,10 +42,19 @@ module residency_bank (
     forward_word <= wr_word;
   end
 
+  // The macro's word is unknown there too, so a way whose valid bit the
+  // write leaves out reads as invalid; its region then misses once more.
+  always_ff @(posedge clk) begin
+    hidden_way[0] <= collision & ~wr_mask[31];
+    hidden_way[1] <= collision & ~wr_mask[63];
+  end
+
+  assign hidden_valid = {hidden_way[1], 31'd0, hidden_way[0], 31'd0};
+
   // register the read word
   always_ff @(posedge clk) begin
     if (read_pending) begin
-      rd_word <= (macro_word & ~forward_mask) | (forward_word & forward_mask);
+      rd_word <= ((macro_word & ~forward_mask) | (forward_word & forward_mask)) & ~hidden_valid;
     end
   end
 
