@@ -734,7 +734,8 @@ Test
 Scan
 ~~~~
 
-All flops except those of the reset synchronizers are on scan chains of at
+All flops except those of the synchronizers (the two reset synchronizers of
+each domain and the bridge's handshake synchronizers) are on scan chains of at
 most 300 flops, and a chain holds flops of one clock domain. The top has 144
 chains, 32 for each pipe and 16 of its own, ordered as in ``scan_in``. In
 shift mode the chains shift on ``tclk`` at 100 MHz. While ``test_mode`` is

@@ -296,8 +296,9 @@ counted twice. These figures are estimates.
 Test
 ----
 
-All flops except those of the reset synchronizers are scanned. A pipe's
-estimated 7,500 flops over its 32 chains give about 235 flops a chain, within
+All flops except those of the synchronizers are scanned, so that no chain
+starts or ends on a synchronizer stage. A pipe's estimated 7,500 flops over
+its 32 chains give about 235 flops a chain, within
 the limit of the interface specification, section Scan, with room for growth
 of over a quarter. The top's own flops fill 16 chains, and the pclk flops of
 the bridge form separate chains. The pipe declares its 32 chains in its RTL,
