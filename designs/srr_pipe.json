@@ -66,7 +66,8 @@
       "+test=bist",
       "+test=rebind",
       "+test=edge",
-      "+test=random"
+      "+test=random",
+      "+test=fill"
     ]
   },
   "spec": "doc/interface.rst",

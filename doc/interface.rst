@@ -442,8 +442,9 @@ Fills take a bounded time, whatever the other pipes and the update port do.
 When a lookup queues an entry in a pipe whose queue holds no other waiting
 entry, the fill is written within 32 cycles, so a lookup of the region 32 or
 more cycles later hits, unless an invalidation or another fill of the set has
-replaced it since. A pipe's queue is served at least one entry every 32
-cycles, so a queue of n entries is filled within 32 n cycles.
+replaced it since or meets the lookup (section Requests that meet). A pipe's
+queue is served at least one entry every 32 cycles, so a queue of n entries
+is filled within 32 n cycles.
 
 Updates
 ~~~~~~~

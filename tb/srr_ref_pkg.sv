@@ -590,6 +590,8 @@ package srr_ref_pkg;
     longint queued[bit [17:0]];
     bit must_hit[bit [17:0]];
     bit must_miss[bit [17:0]];
+    longint hit_from[bit [17:0]];
+    int key_hits[bit [17:0]];
     longint drop_low;
     longint drop_high;
     int unsigned hits;
@@ -612,6 +614,8 @@ package srr_ref_pkg;
       queued.delete();
       must_hit.delete();
       must_miss.delete();
+      hit_from.delete();
+      key_hits.delete();
       drop_low = 0;
       drop_high = 0;
     endfunction
@@ -631,8 +635,11 @@ package srr_ref_pkg;
       return first_miss[key] < when;
     endfunction
 
-    function bit miss_possible(bit [17:0] key);
-      return !must_hit.exists(key);
+    function bit miss_possible(bit [17:0] key, longint when);
+      if (must_hit.exists(key)) begin
+        return 1'b0;
+      end
+      return !(hit_from.exists(key) && when >= hit_from[key]);
     endfunction
 
     function void expect_hit(bit [17:0] key);
@@ -643,6 +650,20 @@ package srr_ref_pkg;
     function void expect_miss(bit [17:0] key);
       must_miss[key] = 1'b1;
       must_hit.delete(key);
+      hit_from.delete(key);
+    endfunction
+
+    // require hits from a lookup edge on, once a fill is due by then
+    function void expect_hit_from(bit [17:0] key, longint when);
+      hit_from[key] = when;
+    endfunction
+
+    function void forget_outcomes();
+      key_hits.delete();
+    endfunction
+
+    function int hits_of(bit [17:0] key);
+      return key_hits.exists(key) ? key_hits[key] : 0;
     endfunction
 
     // forget required hits in a set that an update may invalidate
@@ -653,8 +674,14 @@ package srr_ref_pkg;
           doomed.push_back(key);
         end
       end
+      foreach (hit_from[key]) begin
+        if (cache_set(key) == set && !(spare && key == spared)) begin
+          doomed.push_back(key);
+        end
+      end
       foreach (doomed[index]) begin
         must_hit.delete(doomed[index]);
+        hit_from.delete(doomed[index]);
       end
     endfunction
 
@@ -678,6 +705,7 @@ package srr_ref_pkg;
           key = reads.key[bank];
           if (kinds[bank] == KIND_HIT) begin
             hits++;
+            key_hits[key] = hits_of(key) + 1;
 
             // time the first fill of a region from its first miss
             if (first_miss.exists(key) && !hit_seen.exists(key)) begin
@@ -772,7 +800,7 @@ package srr_ref_pkg;
       versions_t versions;
       outcome_t outcome;
       bit merged;
-      if (cache.miss_possible(key)) begin
+      if (cache.miss_possible(key, when)) begin
         outcome.min_lod = slot.tail;
         outcome.resident = '0;
         outcome.kinds = KIND_MISS;

@@ -223,6 +223,47 @@ class srr_stimulus;
                      lod_high);
   endfunction
 
+  // a key of mip 0 in one cache set, with the low tag bit (the victim way) chosen
+  function bit [17:0] set_key(int slot_index, bit [6:0] set, bit tag_low);
+    bit [10:0] tag;
+    tag = {6'(slot_index), 4'd0, tag_low};
+    return {tag, set ^ tag[6:0]};
+  endfunction
+
+  // every tap in one tile of a region, in an even tile column so that bank 0 or 2 reads it
+  function quad_t probe_quad(bit [17:0] key);
+    int mip;
+    mip = int'(key[11:8]);
+    return tile_quad(int'(key[17:12]), mip, 8 * int'(key[3:0]) + 2 * range(0, 3), 8 * int'(key[7:4]) + range(0, 7),
+                     16 * mip, 16 * mip + 15);
+  endfunction
+
+  // every tap in one tile of a region, of the parity that one bank reads
+  function quad_t bank_quad(bit [17:0] key, int bank);
+    int mip;
+    mip = int'(key[11:8]);
+    return tile_quad(int'(key[17:12]), mip, 8 * int'(key[3:0]) + 2 * range(0, 3) + bank % 2,
+                     8 * int'(key[7:4]) + 2 * range(0, 3) + bank / 2, 16 * mip, 16 * mip + 15);
+  endfunction
+
+  // pixels 0 and 1 in the tile of one parity, pixels 2 and 3 in the tile of
+  // another, both tiles in the region of a key of mip 0
+  function quad_t pair_quad(bit [17:0] key, int first_bank, int second_bank);
+    quad_t quad;
+    int bank;
+    longint u;
+    longint v;
+    quad = '0;
+    quad[229:224] = key[17:12];
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      bank = pixel < 2 ? first_bank : second_bank;
+      u = longint'(8 * int'(key[3:0]) + 2 + bank % 2) * 32768 + 64 * 256 + range(-4000, 4000);
+      v = longint'(8 * int'(key[7:4]) + 2 + bank / 2) * 32768 + 64 * 256 + range(-4000, 4000);
+      quad = set_pixel(quad, pixel, 24'(u), 24'(v), lod(0, 15));
+    end
+    return quad;
+  endfunction
+
   function bit [12:0] random_slot();
     slot_t slot;
     int last;
@@ -943,6 +984,8 @@ module umber_srr_tb;
   srr_stimulus stimulus;
   longint cycle = 0;
   bit finished = 1'b0;
+  bit pclk_stopped = 1'b0;
+  bit reset_watch = 1'b0;
   bit traffic_on = 1'b0;
   realtime reset_fell_at;
   event apb_done;
@@ -964,7 +1007,31 @@ module umber_srr_tb;
     pclk = 1'b1;
     forever begin
       #(PCLK_HALF);
-      pclk = ~pclk;
+      pclk = pclk_stopped ? 1'b1 : ~pclk;
+    end
+  end
+
+  // From the second tclk edge after trst_n falls, no pipe may show a beat
+  // until trst_n rises. The power-up reset is left out, because its edges
+  // are not counted from a fall of trst_n.
+  initial begin
+    forever begin
+      @(negedge trst_n);
+      if (!reset_watch) begin
+        continue;
+      end
+      repeat (2) begin
+        @(posedge tclk);
+      end
+      while (trst_n === 1'b0) begin
+        @(negedge tclk);
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (qout_valid[pipe] !== 1'b0) begin
+            bench.fail($sformatf("pipe %0d: qout_valid is %b two tclk edges after trst_n fell", pipe,
+                                 qout_valid[pipe]));
+          end
+        end
+      end
     end
   end
 
@@ -1728,9 +1795,481 @@ module umber_srr_tb;
     bench.report_lookups();
   endtask
 
+  // Fill tests. Each region is written with every tile resident and a
+  // min-LOD below the tail, so a hit and a miss give different beats.
+  localparam int FILL_VISIBLE_CYCLES = 32;
+  localparam int LARGEST_QUEUE = 32;
+  localparam int LOOKUP_CYCLES = 5;
+  int fill_slots[8] = '{5, 10, 21, 42, 63, 33, 17, 48};
+  bit [STORE_WAYS-1:0] store_ways_used[bit [7:0]];
+  int store_way_of[bit [17:0]];
+
+  task automatic bind_fill_slots();
+    foreach (fill_slots[index]) begin
+      program_slot(fill_slots[index], make_slot(14, 14, 8, 1'b0));
+    end
+  endtask
+
+  // write a region into the lowest free way of its store set
+  function void place_region(bit [17:0] key);
+    bit [7:0] set;
+    set = store_set(key);
+    if (!store_ways_used.exists(set)) begin
+      store_ways_used[set] = '0;
+    end
+    if (&store_ways_used[set]) begin
+      bench.fail($sformatf("bench: store set %h has no free way for %h", set, key));
+      return;
+    end
+    for (int way = STORE_WAYS - 1; way >= 0; way--) begin
+      if (!store_ways_used[set][way]) begin
+        store_way_of[key] = way;
+      end
+    end
+    store_ways_used[set][store_way_of[key]] = 1'b1;
+    bench.plan_update(stimulus.update_beat(1'b1, store_way_of[key], key, stimulus.range(0, 7), '1), 0);
+  endfunction
+
+  // rewrite a placed region, which invalidates its cache set in every pipe
+  function void rewrite_region(bit [17:0] key);
+    bench.plan_update(stimulus.update_beat(1'b1, store_way_of[key], key, stimulus.range(0, 7), '1), 0);
+  endfunction
+
+  // remove a placed region, which also invalidates its cache set
+  function void remove_region(bit [17:0] key);
+    bench.plan_update(stimulus.update_beat(1'b0, store_way_of[key], key, 0, '0), 0);
+    store_ways_used[store_set(key)][store_way_of[key]] = 1'b0;
+    store_way_of.delete(key);
+  endfunction
+
+  function void expect_misses(region_list_t keys);
+    foreach (keys[index]) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.pipes[pipe].cache.expect_miss(keys[index]);
+      end
+    end
+  endfunction
+
+  // look up every key once on every pipe, one key a cycle
+  task automatic probe_keys(region_list_t keys);
+    foreach (keys[index]) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.probe_quad(keys[index]));
+      end
+    end
+    wait_quads();
+  endtask
+
+  // Look up each key alone, which misses, and again once the specification's
+  // bound has passed, which must hit. Every pipe runs the same plan.
+  task automatic fetch_keys(region_list_t keys);
+    longint start;
+    longint drive;
+    start = bench.align_plans() + 2;
+    foreach (keys[index]) begin
+      drive = start + (FILL_VISIBLE_CYCLES + 1) * index;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_at(pipe, drive, stimulus.probe_quad(keys[index]));
+        bench.pipes[pipe].cache.expect_hit_from(keys[index], drive + LOOKUP_CYCLES + FILL_VISIBLE_CYCLES);
+        bench.plan_at(pipe, drive + FILL_VISIBLE_CYCLES, stimulus.probe_quad(keys[index]));
+      end
+    end
+    wait_quads();
+  endtask
+
+  // Look up each key alone on one pipe at a time, in an order in which every
+  // pipe follows every other once in the round robin.
+  task automatic fetch_alone(region_list_t keys);
+    int order[13] = '{0, 1, 2, 3, 0, 2, 1, 3, 2, 0, 3, 1, 0};
+    int pipe;
+    longint start;
+    longint drive;
+    start = bench.align_plans() + 2;
+    foreach (keys[index]) begin
+      pipe = order[index % 13];
+      drive = start + (FILL_VISIBLE_CYCLES + 1) * index;
+      bench.plan_at(pipe, drive, stimulus.probe_quad(keys[index]));
+      bench.pipes[pipe].cache.expect_hit_from(keys[index], drive + LOOKUP_CYCLES + FILL_VISIBLE_CYCLES);
+      bench.plan_at(pipe, drive + FILL_VISIBLE_CYCLES, stimulus.probe_quad(keys[index]));
+    end
+    wait_quads();
+  endtask
+
+  // wait until every entry that a full queue can hold has been filled
+  task automatic drain_queues();
+    wait_quads();
+    wait_cycles(FILL_VISIBLE_CYCLES * (LARGEST_QUEUE + 1));
+  endtask
+
+  // read the miss drop counter of every pipe
+  task automatic read_miss_drops(output int drops[PIPES]);
+    apb_response_t response;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      apb_do(1'b0, 12'h020 + 12'(4 * pipe), '0, response);
+      bench.judge_read(12'h020 + 12'(4 * pipe), response);
+      drops[pipe] = int'(response.data[15:0]);
+    end
+  endtask
+
+  // Merging: a key that several banks request in one cycle, or that is
+  // requested again while it waits in the queue, takes one entry and drops
+  // nothing.
+  task automatic test_merging(bit [6:0] first_set);
+    bit [6:0] pair_sets[6] = '{7'h54, 7'h55, 7'h56, 7'h57, 7'h5a, 7'h5b};
+    region_list_t pairs;
+    int pair_banks[$];
+    bit [17:0] shared;
+    bit [17:0] right;
+    bit [17:0] left;
+    region_list_t keys;
+    int drops[PIPES];
+    quad_t quad;
+
+    for (int first_bank = 0; first_bank < BANKS; first_bank++) begin
+      for (int second_bank = first_bank + 1; second_bank < BANKS; second_bank++) begin
+        pairs.push_back(stimulus.set_key(fill_slots[pairs.size() + 2], pair_sets[pairs.size()],
+                                         1'(second_bank % 2)));
+        pair_banks.push_back(4 * first_bank + second_bank);
+      end
+    end
+    shared = stimulus.set_key(fill_slots[0], first_set, 1'b0);
+    right = stimulus.set_key(fill_slots[1], first_set + 7'd1, 1'b0);
+    if (right[3:0] == 4'd0) begin
+      right[3:0] = 4'd1;
+    end
+    left = right;
+    left[3:0] = right[3:0] - 4'd1;
+    keys = {pairs, shared, right, left};
+    foreach (keys[index]) begin
+      place_region(keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    clear_counters();
+
+    bench.note("every pair of banks, then all four, miss one region in one cycle: one entry, no drop");
+    foreach (pairs[index]) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.pair_quad(pairs[index], pair_banks[index] / 4, pair_banks[index] % 4));
+      end
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.plan_quad(pipe, stimulus.corner_quad(int'(shared[17:12]), 0, 8 * int'(shared[3:0]) + 4,
+                                                 8 * int'(shared[7:4]) + 4, 0, 15));
+    end
+    wait_quads();
+    wait_cycles(FILL_VISIBLE_CYCLES);
+    read_miss_drops(drops);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (drops[pipe] != 0) begin
+        bench.fail($sformatf("pipe %0d: MISS_DROPS reads %0d after regions missed on several banks at once", pipe,
+                             drops[pipe]));
+      end
+    end
+
+    bench.note("two new regions three cycles in a row: one drop, then both are queued");
+    quad = stimulus.two_region_quad(int'(right[17:12]), 0, 8 * int'(right[3:0]), 8 * int'(right[7:4]) + 2);
+    for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, quad);
+      end
+    end
+    wait_quads();
+    wait_cycles(FILL_VISIBLE_CYCLES);
+    read_miss_drops(drops);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (drops[pipe] != 1) begin
+        bench.fail($sformatf("pipe %0d: MISS_DROPS reads %0d after a queued region met a new one, expected 1", pipe,
+                             drops[pipe]));
+      end
+    end
+    bench.expect_hits(keys);
+    probe_keys(keys);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.plan_quad(pipe, quad);
+    end
+    wait_quads();
+
+    // clear the sets for the tests that follow
+    foreach (keys[index]) begin
+      remove_region(keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    clear_counters();
+  endtask
+
+  // A miss of one pipe alone is filled within the bound, whichever pipe the
+  // round robin served last. The sets are cleared afterwards.
+  task automatic test_alone(int count, bit [6:0] first_set);
+    region_list_t keys;
+    for (int index = 0; index < count; index++) begin
+      keys.push_back(stimulus.set_key(fill_slots[(index + 1) % 8], first_set + 7'(index), 1'(stimulus.range(0, 1))));
+      place_region(keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    bench.note($sformatf("one pipe at a time misses, and hits %0d cycles later", FILL_VISIBLE_CYCLES));
+    fetch_alone(keys);
+    foreach (keys[index]) begin
+      remove_region(keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+  endtask
+
+  // A fill meets a lookup of the other region of its set. One region is
+  // looked up every cycle on one bank while a new region of the set misses,
+  // so exactly one lookup falls in the cycle of the fill, reads the region's
+  // way as invalid and misses. Each bank is tried with the region in either
+  // way. The sets are cleared afterwards.
+  task automatic test_collision(bit [6:0] first_set);
+    region_list_t first_keys;
+    region_list_t second_keys;
+    region_list_t watched;
+    region_list_t filled;
+    region_list_t every;
+    bit [6:0] set;
+    longint start;
+    int lookups;
+    int hits;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 2; way++) begin
+        set = first_set + 7'(2 * bank + way);
+        watched.push_back(stimulus.set_key(fill_slots[(2 * bank + way) % 8], set, 1'(stimulus.range(0, 1))));
+        filled.push_back(stimulus.set_key(fill_slots[(2 * bank + way + 3) % 8], set, 1'b0));
+        if (way == 0) begin
+          first_keys.push_back(watched[watched.size() - 1]);
+        end else begin
+          first_keys.push_back(stimulus.set_key(fill_slots[(2 * bank + way + 5) % 8], set, 1'(stimulus.range(0, 1))));
+          second_keys.push_back(watched[watched.size() - 1]);
+        end
+      end
+    end
+    every = {first_keys, second_keys, filled};
+    foreach (every[index]) begin
+      place_region(every[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    fetch_keys(first_keys);
+    fetch_keys(second_keys);
+
+    bench.note("a fill meets lookups of the other way of its set on every bank");
+    lookups = FILL_VISIBLE_CYCLES + 8;
+    foreach (watched[index]) begin
+      start = bench.align_plans() + 2;
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.pipes[pipe].cache.forget_outcomes();
+        bench.plan_at(pipe, start, stimulus.probe_quad(filled[index]));
+        for (int step = 1; step <= lookups; step++) begin
+          bench.plan_at(pipe, start + step, stimulus.bank_quad(watched[index], index / 2));
+        end
+      end
+
+      // wait for the new region's fill and the watched region's second fill
+      wait_quads();
+      wait_cycles(2 * FILL_VISIBLE_CYCLES);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        hits = bench.pipes[pipe].cache.hits_of(watched[index]);
+        if (hits != lookups - 1) begin
+          bench.fail($sformatf("pipe %0d: region %h in way %0d on bank %0d hit %0d of %0d lookups around a fill",
+                               pipe, watched[index], index % 2, index / 2, hits, lookups));
+        end
+      end
+    end
+    foreach (every[index]) begin
+      remove_region(every[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+  endtask
+
+  // Victims: way 0 while it is invalid, then way 1, then the way that the
+  // new tag's low bit names. An update clears both ways.
+  task automatic test_victims(int groups, bit [6:0] first_set);
+    region_list_t first_keys;
+    region_list_t second_keys;
+    region_list_t third_keys;
+    region_list_t kept;
+    region_list_t evicted;
+    region_list_t every;
+    bit [6:0] set;
+    for (int group = 0; group < groups; group++) begin
+      set = first_set + 7'(group);
+      first_keys.push_back(stimulus.set_key(fill_slots[group % 8], set, 1'(stimulus.range(0, 1))));
+      second_keys.push_back(stimulus.set_key(fill_slots[(group + 3) % 8], set, 1'(stimulus.range(0, 1))));
+      third_keys.push_back(stimulus.set_key(fill_slots[(group + 5) % 8], set, 1'(group % 2)));
+    end
+    every = {first_keys, second_keys, third_keys};
+    foreach (every[index]) begin
+      place_region(every[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+
+    bench.note($sformatf("%0d sets: a first region, then a second, each a hit within %0d cycles of its miss", groups,
+                         FILL_VISIBLE_CYCLES));
+    fetch_keys(first_keys);
+    fetch_keys(second_keys);
+    bench.expect_hits(first_keys);
+    bench.expect_hits(second_keys);
+    probe_keys(first_keys);
+    probe_keys(second_keys);
+
+    bench.note("a third region evicts the way that its tag's low bit names");
+    fetch_keys(third_keys);
+    for (int group = 0; group < groups; group++) begin
+      if (third_keys[group][7]) begin
+        kept.push_back(first_keys[group]);
+        evicted.push_back(second_keys[group]);
+      end else begin
+        kept.push_back(second_keys[group]);
+        evicted.push_back(first_keys[group]);
+      end
+    end
+    bench.expect_hits(third_keys);
+    bench.expect_hits(kept);
+    expect_misses(evicted);
+    probe_keys(third_keys);
+    probe_keys(kept);
+    probe_keys(evicted);
+    drain_queues();
+
+    bench.note("an update of one region clears its whole set in every pipe");
+    foreach (first_keys[index]) begin
+      rewrite_region(first_keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    expect_misses(every);
+    probe_keys(every);
+    drain_queues();
+  endtask
+
+  // Queue: a new region every cycle on every pipe, with updates at full rate,
+  // fills the queues. Each set holds two regions and the new region's tag
+  // names the way that it replaces, so the other region must stay. Every new
+  // region that was not dropped must hit once the queues have drained. A run
+  // of no more new regions than the deepest queue holds is also made, because
+  // where regions are dropped a fault that fetches the wrong key can fetch a
+  // dropped one instead and leave the count as it should be.
+  task automatic test_queue(int count, bit [6:0] first_set, bit key_low);
+    region_list_t first_keys;
+    region_list_t second_keys;
+    region_list_t kept;
+    region_list_t new_keys;
+    bit [6:0] set;
+    int drops[PIPES];
+    int hits;
+    for (int index = 0; index < count; index++) begin
+      set = first_set + 7'(index);
+      first_keys.push_back(stimulus.set_key(fill_slots[index % 8], set, 1'(stimulus.range(0, 1))));
+      second_keys.push_back(stimulus.set_key(fill_slots[(index + 2) % 8], set, 1'(stimulus.range(0, 1))));
+      new_keys.push_back(stimulus.set_key(fill_slots[(index + 4) % 8], set, set[0] ^ key_low));
+      kept.push_back(new_keys[index][7] ? first_keys[index] : second_keys[index]);
+      place_region(first_keys[index]);
+      place_region(second_keys[index]);
+      place_region(new_keys[index]);
+    end
+    wait_updates();
+    wait_cycles(40);
+    fetch_keys(first_keys);
+    fetch_keys(second_keys);
+    clear_counters();
+
+    bench.note($sformatf("%0d new regions in a row on every pipe (key bit 0 = %0d), updates at full rate", count,
+                         key_low));
+    bench.filler_slot = 62;
+    bench.filler_low_set = 7'h60;
+    bench.filler_high_set = 7'h7f;
+    bench.update_filler = 1'b1;
+    wait_cycles(8);
+    void'(bench.align_plans());
+    probe_keys(new_keys);
+    bench.update_filler = 1'b0;
+    wait_updates();
+    drain_queues();
+
+    read_miss_drops(drops);
+    bench.expect_hits(kept);
+    probe_keys(kept);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      bench.pipes[pipe].cache.forget_outcomes();
+    end
+    probe_keys(new_keys);
+    drain_queues();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      hits = 0;
+      foreach (new_keys[index]) begin
+        hits += bench.pipes[pipe].cache.hits_of(new_keys[index]);
+      end
+      bench.note($sformatf("pipe %0d: %0d of %0d new regions hit, %0d cycles with a dropped miss", pipe, hits, count,
+                           drops[pipe]));
+      if (hits != count - drops[pipe]) begin
+        bench.fail($sformatf("pipe %0d: %0d of %0d new regions hit after the queue drained, but %0d were dropped",
+                             pipe, hits, count, drops[pipe]));
+      end
+    end
+  endtask
+
+  // Fairness: three pipes miss a new region every cycle and updates run at
+  // full rate, while the fourth pipe misses one region. Round robin must
+  // still fill that region within the bound.
+  task automatic test_fairness(bit [6:0] first_set);
+    bit [17:0] key;
+    longint start;
+    for (int lone = 0; lone < PIPES; lone++) begin
+      key = stimulus.set_key(fill_slots[lone], first_set + 7'(lone), 1'(stimulus.range(0, 1)));
+      place_region(key);
+      wait_updates();
+      wait_cycles(40);
+      bench.note($sformatf("pipe %0d misses once while the other pipes miss every cycle", lone));
+      bench.filler_slot = 62;
+      bench.filler_low_set = 7'h60;
+      bench.filler_high_set = 7'h7f;
+      bench.update_filler = 1'b1;
+      wait_cycles(8);
+      start = bench.align_plans();
+      for (int index = 0; index < 48; index++) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (pipe != lone) begin
+            bench.plan_at(pipe, start + index,
+                          stimulus.region_quad(region_key(fill_slots[(index + pipe) % 8], 0, stimulus.range(0, 15),
+                                                          stimulus.range(0, 15)), 0, 15));
+          end
+        end
+      end
+      bench.plan_at(lone, start + 12, stimulus.probe_quad(key));
+      bench.pipes[lone].cache.expect_hit_from(key, start + 12 + LOOKUP_CYCLES + FILL_VISIBLE_CYCLES);
+      bench.plan_at(lone, start + 12 + FILL_VISIBLE_CYCLES, stimulus.probe_quad(key));
+      wait_quads();
+      bench.update_filler = 1'b0;
+      wait_updates();
+      drain_queues();
+    end
+  endtask
+
+  task automatic test_fill();
+    bench.note("binding eight slots (16384 x 16384, tail 8)");
+    bind_fill_slots();
+    test_alone(13, 7'h00);
+    test_merging(7'h58);
+    test_collision(7'h00);
+    test_victims(16, 7'h00);
+    test_queue(36, 7'h10, 1'b0);
+    test_queue(LARGEST_QUEUE, 7'h34, 1'b1);
+    test_fairness(7'h5c);
+    check_counters();
+    bench.report_lookups();
+  endtask
+
   // APB map, errors and counters
   task automatic test_apb();
     bit [11:0] unmapped[$];
+    bit [12:0] values[SLOTS];
+    bit used[bit [12:0]];
+    int slot_index;
     bench.note("ID and STATUS");
     check_read(12'h000);
     check_read(12'h004);
@@ -1805,6 +2344,36 @@ module umber_srr_tb;
     end
     clear_counters();
     check_counters();
+
+    // A pipe that kept another slot's value would resolve these quads with
+    // the wrong size, tail or filter, so both write orders are used.
+    for (int order = 0; order < 2; order++) begin
+      bench.note($sformatf("every slot bound to its own texture, written %s, then used",
+                           order == 0 ? "upwards" : "downwards"));
+      used.delete();
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        do begin
+          values[slot] = stimulus.random_slot();
+        end while (used.exists(values[slot]));
+        used[values[slot]] = 1'b1;
+      end
+      wait_quads();
+      for (int step = 0; step < SLOTS; step++) begin
+        slot_index = order == 0 ? step : SLOTS - 1 - step;
+        check_write(12'h100 + 12'(4 * slot_index), {19'd0, values[slot_index]});
+      end
+      wait_cycles(40);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int style = 0; style < 3; style++) begin
+          for (int pipe = 0; pipe < PIPES; pipe++) begin
+            bench.plan_quad(pipe, stimulus.random_quad(slot, style));
+            bench.plan_gap(pipe, 1);
+          end
+        end
+      end
+      wait_quads();
+    end
+    check_counters();
   endtask
 
   // Drive every counter past its limit. Every three cycles a quad reads two
@@ -1858,9 +2427,15 @@ module umber_srr_tb;
     check_counters();
   endtask
 
+  // The store engine spends a cycle on each of the ten March C- operations
+  // on each of its 256 words.
+  localparam int BIST_LEAST_CYCLES = 2560;
+  localparam int BIST_MOST_CYCLES = 2700;
+
   // run the memory BIST from reset
   task automatic test_bist();
     longint start;
+    longint bist_cycles;
     apb_response_t response;
     bench.note("running the memory BIST engines after reset");
     bench.forbid_beats = 1'b1;
@@ -1883,6 +2458,11 @@ module umber_srr_tb;
     end
     bench.note($sformatf("BIST done after %0d cycles", cycle - start));
     $display("FIGURE bist_cycles %0d", cycle - start);
+    bist_cycles = cycle - bench.tclk_released_at;
+    if (bist_cycles < BIST_LEAST_CYCLES || bist_cycles > BIST_MOST_CYCLES) begin
+      bench.fail($sformatf("mbist_done rose %0d cycles after trst_n was released, expected %0d to %0d", bist_cycles,
+                           BIST_LEAST_CYCLES, BIST_MOST_CYCLES));
+    end
     wait_cycles(100);
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0) begin
       bench.fail($sformatf("after BIST: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
@@ -1921,6 +2501,88 @@ module umber_srr_tb;
       end
     end
     check_counters();
+
+    // Stop pclk high, so that a mux passing pclk as well would hold the bridge clock high.
+    bench.note("test mode with pclk stopped high: the bridge runs on tclk through the test clock mux");
+    wait_quads();
+    align_to_tclk();
+    trst_n = 1'b0;
+    prst_n = 1'b0;
+    bench.tclk_reset_started();
+    #10;
+    test_mode = 1'b1;
+    pclk_stopped = 1'b1;
+    #20;
+    trst_n = 1'b1;
+    prst_n = 1'b1;
+    bench.tclk_released_at = cycle;
+    while (!bench.tclk_ready_seen) begin
+      @(negedge tclk);
+    end
+    wait_cycles(4);
+    tclk_check_read(12'h000);
+    tclk_check_read(12'h004);
+    tclk_check_write(12'h000, stimulus.word());
+    tclk_check_write(12'h100 + 12'(4 * 9), {19'd0, make_slot(10, 11, 3, 1'b1)});
+    tclk_check_read(12'h100 + 12'(4 * 9));
+    tclk_check_write(12'h100 + 12'(4 * 9), {19'd0, make_slot(10, 2, 11, 1'b0)});
+    tclk_check_read(12'h100 + 12'(4 * 9));
+    wait_cycles(40);
+    for (int index = 0; index < 20; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad(9, index % 3));
+        bench.plan_gap(pipe, 1);
+      end
+    end
+    wait_quads();
+  endtask
+
+  // Run one APB transfer with tclk as the bus clock, as in test mode, where
+  // the bridge takes tclk through the test clock mux.
+  task automatic tclk_apb(input bit write, input bit [11:0] address, input bit [31:0] data,
+                          output apb_response_t response);
+    response.outcome = APB_TIMEOUT;
+    response.data = '0;
+    response.error = 1'b0;
+    response.waits = 0;
+    @(negedge tclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge tclk);
+    apb_penable = 1'b1;
+    forever begin
+      #(tclk_period / 2.0 - 0.05);
+      if (apb_pready === 1'b1) begin
+        response.outcome = APB_DONE;
+        response.data = apb_prdata;
+        response.error = apb_pslverr;
+        break;
+      end
+      @(negedge tclk);
+      response.waits++;
+      if (response.waits > APB_WAIT_LIMIT) begin
+        break;
+      end
+    end
+    response.finished = $realtime;
+    @(negedge tclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic tclk_check_read(input bit [11:0] address);
+    apb_response_t response;
+    tclk_apb(1'b0, address, '0, response);
+    bench.judge_read(address, response);
+  endtask
+
+  task automatic tclk_check_write(input bit [11:0] address, input bit [31:0] value);
+    apb_response_t response;
+    tclk_apb(1'b1, address, value, response);
+    bench.judge_write(address, value, response);
   endtask
 
   // keep traffic going for the reset runs
@@ -1969,6 +2631,20 @@ module umber_srr_tb;
     apb_response_t response;
     string names[3];
     names = '{"trst_n", "prst_n", "trst_n and prst_n"};
+
+    bench.note("reset of trst_n while every pipe takes a quad each cycle");
+    for (int index = 0; index < 40; index++) begin
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_quad(pipe, stimulus.random_quad(0, 2));
+      end
+    end
+    wait_cycles(25);
+    align_to_tclk();
+    pulse_reset(1'b1, 1'b0, 30.0);
+    wait_ready();
+    wait_quads();
+    check_read(12'h004);
+
     setup_traffic_slots();
     check_write(12'h100 + 12'(4 * 40), {19'd0, make_slot(9, 9, 4, 1'b0)});
     for (int round = 0; round < 6; round++) begin
@@ -2187,6 +2863,7 @@ module umber_srr_tb;
     trst_n = 1'b1;
     prst_n = 1'b1;
     bench.tclk_released_at = cycle;
+    reset_watch = 1'b1;
     if (test_name != "bist") begin
       wait_ready();
       bench.note($sformatf("tclk ready %0d cycles after reset", cycle - bench.tclk_released_at));
@@ -2202,6 +2879,7 @@ module umber_srr_tb;
       "rebind": test_rebind();
       "edge": test_edge();
       "random": test_random();
+      "fill": test_fill();
       "saturate": test_saturate();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
