@@ -51,6 +51,28 @@ $(BUILD)/%/clock.odb: $(BUILD)/%/clock.digest
 	$(LAYOUT) -log $(BUILD)/$*/clock.log flow/$*/clock.tcl > /dev/null
 	@cat $(BUILD)/$*/reports/clock.summary.txt
 
+$(BUILD)/%/groute.odb: $(BUILD)/%/groute.digest
+	@echo "global route: $*"
+	$(LAYOUT) -log $(BUILD)/$*/groute.log flow/$*/groute.tcl > /dev/null \
+		|| { cat $(BUILD)/$*/reports/groute.summary.txt; grep '^groute:' $(BUILD)/$*/groute.log; exit 1; }
+	@cat $(BUILD)/$*/reports/groute.summary.txt
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.digest
+	@echo "detailed route: $*"
+	$(LAYOUT) -log $(BUILD)/$*/route.log flow/$*/route.tcl > /dev/null \
+		|| { grep '^route:' $(BUILD)/$*/route.log; exit 1; }
+	@cat $(BUILD)/$*/reports/route.summary.txt
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.digest
+	@echo "routed ECO: $*"
+	$(LAYOUT) -log $(BUILD)/$*/eco.log flow/$*/eco.tcl > /dev/null
+	@cat $(BUILD)/$*/reports/eco.summary.txt
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.digest
+	@echo "fill and final database: $*"
+	$(LAYOUT) -log $(BUILD)/$*/final.log flow/$*/final.tcl > /dev/null
+	@cat $(BUILD)/$*/reports/final.summary.txt
+
 # checks of a placed level for CI
 $(BUILD)/%/ci_checks.txt: $(BUILD)/%/place.odb flow/common/ci_checks.tcl
 	@echo "placed design checks: $*"
@@ -93,3 +115,6 @@ $(VIEWS)/%.lef: $(BUILD)/%/$(BLOCK_VIEW_STAGE).odb flow/%/views.tcl
 	done
 
 $(VIEWS)/%.slow.lib $(VIEWS)/%.typical.lib $(VIEWS)/%.fast.lib: $(VIEWS)/%.lef ;
+
+# netlist simulation
+include tools/netlist_sim.mk
