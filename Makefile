@@ -3,6 +3,10 @@
 BUILD := build
 VIEWS := $(BUILD)/views
 THREADS := 8
+
+# The top's stages run on four threads, without passing that on to the pipe's
+# stages that they depend on.
+$(BUILD)/umber_srr/%: private THREADS := 4
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM)/lib/NLDM
 VT_FLAVOURS := R L
@@ -17,13 +21,15 @@ umber_srr_RTL := $(srr_pipe_RTL) $(sort $(wildcard rtl/top/*.sv))
 umber_srr_SDC := constraints/umber_srr.func.sdc
 umber_srr_MACROS := fakeram_256x128
 umber_srr_BLACKBOXES := srr_pipe
+# the top's layout stages also time the scan shift and memory test modes
+umber_srr_FLOW_INPUTS := constraints/umber_srr.shift.sdc constraints/umber_srr.bist.sdc flow/umber_srr/modes.tcl
 
 LEVELS := srr_pipe umber_srr
 
 # the pipe's stage whose views the top reads
-BLOCK_VIEW_STAGE := place
+BLOCK_VIEW_STAGE := final
 
-.PHONY: all synth-% floorplan-% place-% clock-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views FORCE
+.PHONY: all synth-% floorplan-% place-% clock-% groute-% route-% eco-% final-% gds-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -60,22 +66,65 @@ $(BUILD)/%/synth.digest: FORCE | views
 $(BUILD)/umber_srr/floorplan.digest: $(umber_srr_VIEWS)
 
 $(BUILD)/%/floorplan.digest: $(BUILD)/%/synth.v FORCE
-	$(call digest,$< $($*_SDC) $(call level_views,$*) $(FLOW_COMMON) \
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/floorplan.tcl flow/$*/pins.tcl flow/$*/power.tcl)
 
 $(BUILD)/%/place.digest: $(BUILD)/%/floorplan.odb FORCE
-	$(call digest,$< $($*_SDC) $(call level_views,$*) $(FLOW_COMMON) \
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/place.tcl flow/$*/pins.tcl)
 
 $(BUILD)/%/clock.digest: $(BUILD)/%/place.odb FORCE
-	$(call digest,$< $($*_SDC) $(call level_views,$*) $(FLOW_COMMON) \
-		flow/$*/config.tcl flow/$*/clock.tcl)
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
+		flow/$*/config.tcl flow/$*/clock.tcl flow/common/clock_cells.tcl)
+
+$(BUILD)/%/groute.digest: $(BUILD)/%/clock.odb FORCE
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
+		flow/$*/config.tcl flow/$*/groute.tcl)
+
+$(BUILD)/%/route.digest: $(BUILD)/%/groute.odb FORCE
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
+		flow/$*/config.tcl flow/$*/route.tcl)
+
+$(BUILD)/%/eco.digest: $(BUILD)/%/route.odb FORCE
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
+		flow/$*/config.tcl flow/$*/eco.tcl)
+
+$(BUILD)/%/final.digest: $(BUILD)/%/eco.odb FORCE
+	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
+		flow/$*/config.tcl flow/$*/final.tcl flow/common/clock_cells.tcl)
+
+# layout stream of a routed level, merged with the cell layouts
+# The memories have no layout and stay as empty cells.
+GDS_TECH := $(PLATFORM)/KLayout/asap7.lyt
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fake.*
+level_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
+	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).lef)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/stream_gds.py
+	@echo "layout stream: $*"
+	klayout -zz -r flow/common/stream_gds.py -rd design=$(BUILD)/$*/final.def -rd stream=$@ \
+		-rd technology=$(GDS_TECH) -rd lefs="$(call level_lefs,$*)" \
+		-rd cells="$($*_GDS) $(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(BUILD)/$*/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/$*/gds.log; exit 1; }
+	@grep '^stream_gds' $(BUILD)/$*/gds.log
+
+# the top's stream takes in the layout of its hardened pipe
+umber_srr_GDS := $(BUILD)/srr_pipe/final.gds
+$(BUILD)/umber_srr/final.gds: $(umber_srr_GDS)
 
 # steps by level
 synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/floorplan.odb ;
 place-%: $(BUILD)/%/place.odb ;
 clock-%: $(BUILD)/%/clock.odb ;
+groute-%: $(BUILD)/%/groute.odb ;
+route-%: $(BUILD)/%/route.odb ;
+eco-%: $(BUILD)/%/eco.odb ;
+final-%: $(BUILD)/%/final.odb ;
+gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equiv/report.json ;
 
 # flow of the placed partition for CI
@@ -102,6 +151,41 @@ check-floorplan-case:
 		echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
 
+# the project's own checks of a routed level, for targets that sign-off
+# does not measure
+check_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
+	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).lef)
+define layout_check
+	CHECK_DEF=$(BUILD)/$(2)/final.def CHECK_LEFS="$(call check_lefs,$(2))" \
+		openroad -exit -no_init -log $(BUILD)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
+		|| { grep '^$(1)' $(BUILD)/$(2)/check_$(1).log; exit 1; }
+	@grep '^$(1)' $(BUILD)/$(2)/check_$(1).log
+endef
+
+.PHONY: check-clock-density-% check-utilization-% check-vt-share-% own-checks-% own-checks-case
+check-clock-density-%: $(BUILD)/%/final.odb
+	$(call layout_check,clock_density,$*)
+check-utilization-%: $(BUILD)/%/final.odb
+	$(call layout_check,utilization,$*)
+check-vt-share-%: $(BUILD)/%/final.odb
+	$(call layout_check,vt_share,$*)
+own-checks-srr_pipe: check-clock-density-srr_pipe check-utilization-srr_pipe check-vt-share-srr_pipe
+
+# the same checks on layouts that break them, which must fail
+OWN_CHECK_CASES := clock_density:tests/cases/clock_density/crowded.def \
+	utilization:tests/cases/utilization/sparse.def \
+	vt_share:tests/cases/vt_share/slvt.def
+own-checks-case:
+	@mkdir -p $(BUILD)/cases
+	@for case in $(OWN_CHECK_CASES); do \
+		check=$${case%%:*}; def=$${case#*:}; log=$(BUILD)/cases/check_$$check.log; \
+		if CHECK_DEF=$$def openroad -exit -no_init -log $$log scripts/check_$$check.tcl > /dev/null; then \
+			echo "check_$$check passed $$def"; exit 1; \
+		fi; \
+		grep "^$$check" $$log; \
+		echo "check_$$check failed $$def, as it must"; \
+	done
+
 FORCE:
 
 # landing checks, as CI runs them
@@ -112,3 +196,126 @@ ci:
 # protocol models, outside CI
 model:
 	$(MAKE) -C protocol model
+
+# netlist checks in simulation
+# The top runs with the pipe's netlist of the same stage in each pipe.
+NETLIST_STAGE := place
+CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
+srr_pipe_NETLISTS = $(BUILD)/srr_pipe/$(NETLIST_STAGE).v
+umber_srr_NETLISTS = $(BUILD)/umber_srr/$(NETLIST_STAGE).v $(srr_pipe_NETLISTS)
+srr_pipe_MEMORY_MODELS := models/fakeregfile_128x64.v
+umber_srr_MEMORY_MODELS := models/fakeregfile_128x64.v models/fakeram_256x128.v
+NETLIST_CASES := $(BUILD)/netlist/cases
+
+# check, level, netlists, memory models, folder, expected result
+netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" \
+	NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
+
+.PHONY: netlist-checks netlist-cases netlist-scan-% netlist-reset-% netlist-bist-%
+netlist-checks: netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-umber_srr netlist-reset-umber_srr \
+	netlist-bist-umber_srr
+netlist-cases: netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case netlist-scan-umber_srr-case \
+	netlist-reset-umber_srr-case netlist-bist-umber_srr-case
+
+netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case: \
+	$(BUILD)/srr_pipe/$(NETLIST_STAGE).odb
+netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr netlist-scan-umber_srr-case \
+	netlist-reset-umber_srr-case netlist-bist-umber_srr-case: \
+	$(BUILD)/umber_srr/$(NETLIST_STAGE).odb $(BUILD)/srr_pipe/$(NETLIST_STAGE).odb
+
+netlist-scan-%:
+	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/scan)
+
+netlist-reset-%:
+	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/reset)
+
+netlist-bist-%:
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/bist)
+
+# the same checks with a fault in a copy of the pipe netlist or of a memory model, which must fail
+$(NETLIST_CASES)/srr_pipe.%.v: $(srr_pipe_NETLISTS) tests/cases/netlist_fault.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/cases/netlist_fault.tcl $* $< $@
+
+$(NETLIST_CASES)/fakeram_256x128.%.v: models/fakeram_256x128.v tests/cases/netlist_fault.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/cases/netlist_fault.tcl $* $< $@
+
+netlist_with_case = $(strip $(filter-out $(srr_pipe_NETLISTS),$($(1)_NETLISTS)) $(2))
+netlist-scan-srr_pipe-case netlist-scan-umber_srr-case: $(NETLIST_CASES)/srr_pipe.scan_enable.v
+netlist-reset-srr_pipe-case netlist-reset-umber_srr-case: $(NETLIST_CASES)/srr_pipe.reset.v
+netlist-bist-umber_srr-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
+
+netlist-scan-%-case: $(NETLIST_CASES)/srr_pipe.scan_enable.v
+	@$(call netlist_check,scan,$*,$(call netlist_with_case,$*,$<),$($*_MEMORY_MODELS),$(NETLIST_CASES)/$*/scan,fail)
+
+netlist-reset-%-case: $(NETLIST_CASES)/srr_pipe.reset.v
+	@$(call netlist_check,reset,$*,$(call netlist_with_case,$*,$<),$($*_MEMORY_MODELS),$(NETLIST_CASES)/$*/reset,fail)
+
+netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$(filter-out models/fakeram_256x128.v,$($*_MEMORY_MODELS)) $<,$(NETLIST_CASES)/$*/bist,fail)
+
+# own checks of the top's layout
+# Flat timing and skew read the sign-off outputs of both levels: the top's
+# run of slack and electrical, and the pipe's whole run.
+FLAT_TOP ?= $(BUILD)/signoff/top.slack
+FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe
+FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
+TOP_CHECKS := $(BUILD)/umber_srr/checks
+.PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps
+
+# run one check into a log, printing its lines; $(4) = fail makes a pass an error
+define own_check
+	@mkdir -p $(TOP_CHECKS)
+	@echo "$(1): $(2)"
+	@if $(3) > $(TOP_CHECKS)/$(2).log 2>&1; then \
+		grep -E '^(check_channels|flat):' $(TOP_CHECKS)/$(2).log; \
+		if [ "$(4)" = fail ]; then echo "$(1) passed a bad input"; exit 1; fi; \
+	else \
+		grep -E '^(check_channels|flat):' $(TOP_CHECKS)/$(2).log; \
+		if [ "$(4)" != fail ]; then exit 1; fi; \
+		echo "$(1) failed the bad input, as it must"; \
+	fi
+endef
+
+check-channels: $(BUILD)/umber_srr/final.odb
+	$(call own_check,channel widths,channels,CHECK_DEF=$(BUILD)/umber_srr/final.def CHECK_PIPE_LEF=$(VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl)
+
+check-channels-case:
+	$(call own_check,channel widths,channels.case,CHECK_DEF=tests/cases/top_channels/wide_channel.def CHECK_PIPE_LEF=$(VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl,fail)
+
+flat-timing:
+	$(call own_check,flat timing,flat_timing.SS,FLAT_CORNER=SS $(FLAT_RUN) scripts/flat_timing.tcl)
+	$(call own_check,flat timing,flat_timing.FF,FLAT_CORNER=FF $(FLAT_RUN) scripts/flat_timing.tcl)
+
+flat-timing-case:
+	$(call own_check,flat timing,flat_timing.case,FLAT_CORNER=SS FLAT_REPORTS=$(TOP_CHECKS)/flat_case FLAT_EXTRA_SDC=tests/cases/flat_timing/tight_setup.sdc $(FLAT_RUN) scripts/flat_timing.tcl,fail)
+
+hier-skew:
+	$(call own_check,skew across the hierarchy,hier_skew.SS,FLAT_CORNER=SS $(FLAT_RUN) scripts/hier_skew.tcl)
+	$(call own_check,skew across the hierarchy,hier_skew.FF,FLAT_CORNER=FF $(FLAT_RUN) scripts/hier_skew.tcl)
+
+hier-skew-case:
+	$(call own_check,skew across the hierarchy,hier_skew.case,FLAT_CORNER=SS FLAT_EXTRA_SDC=tests/cases/hier_skew/late_branch.sdc $(FLAT_RUN) scripts/hier_skew.tcl,fail)
+
+# supply bumps of the top for sign-off, written from the grid's M9 straps
+bumps: $(BUILD)/umber_srr/floorplan.odb
+	BUMPS_DEF=$(BUILD)/umber_srr/floorplan.def BUMPS_PIPE_LEF=$(VIEWS)/srr_pipe.lef BUMPS_TOML=signoff/umber_srr.bumps.toml \
+		openroad -exit -no_init -threads 4 -log $(BUILD)/umber_srr/bumps.log scripts/bumps.tcl > /dev/null \
+		|| { grep '^bumps' $(BUILD)/umber_srr/bumps.log; exit 1; }
+	@grep '^bumps' $(BUILD)/umber_srr/bumps.log
+
+# layout picture of the top for the README and the run records
+runs/umber_srr.png: $(BUILD)/umber_srr/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(VIEWS)/srr_pipe.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(BUILD)/umber_srr/picture.log scripts/picture.tcl > /dev/null
+
+# IR drop map of the top from a sign-off run with the ir check, at the
+# typical supply, red at the specification's 1.9% share of the top
+IR_RUN ?= $(BUILD)/signoff/umber_srr
+IR_MAP ?= runs/umber_srr-ir.png
+.PHONY: ir-map
+ir-map:
+	python3 scripts/ir_map.py --vdd $(IR_RUN)/ir/VDD.voltage.csv --vss $(IR_RUN)/ir/VSS.voltage.csv \
+		--supply 0.7 --limit 1.9 --out $(IR_MAP)

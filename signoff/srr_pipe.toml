@@ -53,6 +53,23 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The footprint takes each texel column as ((u_m - 0x80) >>> 8) with
+# u_m = u >> m, and each row likewise from v (interface specification,
+# section Footprint), so bits 6:0 of every pixel's u and v, below half a
+# texel, never reach a register.
+[[allow]]
+what = "unread_input"
+names = [
+    "qin_data[0]", "qin_data[1]", "qin_data[2]", "qin_data[3]", "qin_data[4]", "qin_data[5]", "qin_data[6]", "qin_data[24]",
+    "qin_data[25]", "qin_data[26]", "qin_data[27]", "qin_data[28]", "qin_data[29]", "qin_data[30]", "qin_data[56]", "qin_data[57]",
+    "qin_data[58]", "qin_data[59]", "qin_data[60]", "qin_data[61]", "qin_data[62]", "qin_data[80]", "qin_data[81]", "qin_data[82]",
+    "qin_data[83]", "qin_data[84]", "qin_data[85]", "qin_data[86]", "qin_data[112]", "qin_data[113]", "qin_data[114]", "qin_data[115]",
+    "qin_data[116]", "qin_data[117]", "qin_data[118]", "qin_data[136]", "qin_data[137]", "qin_data[138]", "qin_data[139]", "qin_data[140]",
+    "qin_data[141]", "qin_data[142]", "qin_data[168]", "qin_data[169]", "qin_data[170]", "qin_data[171]", "qin_data[172]", "qin_data[173]",
+    "qin_data[174]", "qin_data[192]", "qin_data[193]", "qin_data[194]", "qin_data[195]", "qin_data[196]", "qin_data[197]", "qin_data[198]",
+]
+reason = "the footprint reads u and v from bit 7, the half texel, upwards, so bits 6:0 of each pixel's u and v reach no register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -66,3 +66,12 @@ proc save_stage {stage} {
     write_def $build/$stage.def
     puts "stage $stage saved in $build"
 }
+
+# time the routed wires
+# Extraction hands its result to the timer through a parasitics file.
+proc read_routed_parasitics {spef} {
+    upvar #0 platform platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

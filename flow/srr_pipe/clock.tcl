@@ -2,10 +2,14 @@
 
 source flow/srr_pipe/config.tcl
 source flow/common/setup.tcl
+source flow/common/clock_cells.tcl
 
 read_db $build/place.odb
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# free the bank clock pins
+set freed [free_macro_clock_pins $macros $macro_clock_pins]
 
 # build the tree
 # The trunk is priced on M5, which has under half the resistance of the
@@ -15,6 +19,12 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -max_skew $clock_skew_limit
 set_propagated_clock [all_clocks]
+
+# hang the banks on the register tree
+hang_macro_clock_pins $freed $clock_pin
+
+# spread the clock cells
+place_clock_cells $clock_pin $clock_square $clock_square_limit
 
 # Read the constraints again once the tree stands, so that the port budgets
 # count from the mean arrival at the registers.
@@ -26,10 +36,13 @@ read_sdc $sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
-# repair setup and hold
+# repair setup, then hold at both corners
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# spread again what repair moved
+place_clock_cells $clock_pin $clock_square $clock_square_limit
 check_placement
 
 # report in functional mode
@@ -43,6 +56,10 @@ report_worst_slack -max > $build/reports/clock.summary.txt
 report_worst_slack -min >> $build/reports/clock.summary.txt
 report_tns >> $build/reports/clock.summary.txt
 report_design_area >> $build/reports/clock.summary.txt
+set density [report_clock_density $clock_pin $clock_square $clock_square_limit]
+set channel [open $build/reports/clock.summary.txt a]
+puts $channel "fullest $clock_square um square holds $density clock buffers and inverters"
+close $channel
 
 save_stage clock
 write_verilog $build/clock.v

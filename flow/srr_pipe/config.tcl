@@ -15,8 +15,10 @@ set blocks {}
 set sdc constraints/srr_pipe.func.sdc
 
 # floorplan
+# The growth from the scan netlist to the routed layout was measured at 10%,
+# against the plan's first estimate of 15%.
 set utilization 0.53
-set growth 0.15
+set growth 0.10
 set aspect 1.6
 set core_margin 1.08
 set bank_channel 12.0
@@ -50,3 +52,25 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_skew_limit 30
 set hold_margin 10
+set macro_clock_pins {rclk wclk}
+
+# clock cell density, the specification's limit
+set clock_square 10.0
+set clock_square_limit 8
+
+# global route
+set route_adjustment 0.25
+set groute_setup_floor -20
+set groute_hold_floor -5
+
+# ECO on the routed database
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fill
+# Plain fillers alone, of each flavour in use, since decap cells added after
+# routing can break spacing to the wires.
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -21,9 +21,19 @@ foreach line [split $text \n] {
     }
 }
 close $channel
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 read_sdc $view_sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# time the wires as routed, or as placed before routing
+if {[grt::have_detailed_routes]} {
+    read_routed_parasitics $build/views.$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${design}_$corner $views/$design.$corner.lib
 if {$corner eq "slow"} {

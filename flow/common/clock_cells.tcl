@@ -1,0 +1,351 @@
+# Clock cells
+
+# buffers and inverters of the clock networks below the given ports
+# The walk goes on through them and through the clock pin of each clock gate,
+# and stops at registers and memories.
+proc clock_cells {ports} {
+    set block [ord::get_db_block]
+    set cells {}
+    set visited {}
+    set pending {}
+    foreach port $ports {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                lappend cells $inst
+            } elseif {!([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# centre of an instance in microns
+proc clock_cell_centre {inst} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# the fullest square over a list of {x y inst}: count, west, south, members
+# Any square can slide up and right until a member lies on its west edge and
+# one on its south edge, so those corners are enough to try.
+proc fullest_square {points square} {
+    set points [lsort -real -index 0 $points]
+    set count [llength $points]
+    set worst {0 0 0 {}}
+    for {set first 0} {$first < $count} {incr first} {
+        set west [lindex $points $first 0]
+        set column {}
+        for {set index $first} {$index < $count && [lindex $points $index 0] <= $west + $square} {incr index} {
+            lappend column [lindex $points $index]
+        }
+        if {[llength $column] <= [lindex $worst 0]} {
+            continue
+        }
+        foreach corner $column {
+            set south [lindex $corner 1]
+            set inside {}
+            foreach point $column {
+                set y [lindex $point 1]
+                if {$y >= $south && $y <= $south + $square} {
+                    lappend inside $point
+                }
+            }
+            if {[llength $inside] > [lindex $worst 0]} {
+                set worst [list [llength $inside] $west $south $inside]
+            }
+        }
+    }
+    return $worst
+}
+
+# whether a cell at x y leaves every square round it within the limit
+proc clock_spot_free {x y others square limit} {
+    set near {}
+    foreach point $others {
+        lassign $point px py
+        if {abs($px - $x) <= $square && abs($py - $y) <= $square} {
+            lappend near $point
+        }
+    }
+    if {[llength $near] < $limit} {
+        return 1
+    }
+    set wests [list [expr {$x - $square}]]
+    set souths [list [expr {$y - $square}]]
+    foreach point $near {
+        lassign $point px py
+        if {$px >= $x - $square && $px <= $x} {
+            lappend wests $px
+        }
+        if {$py >= $y - $square && $py <= $y} {
+            lappend souths $py
+        }
+    }
+    foreach west $wests {
+        foreach south $souths {
+            set inside 0
+            foreach point $near {
+                lassign $point px py
+                if {$px >= $west && $px <= $west + $square && $py >= $south && $py <= $south + $square} {
+                    incr inside
+                }
+            }
+            if {$inside >= $limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# move clock cells out of crowded squares
+# The cell of the fullest square that lies furthest from the crowd moves to
+# the nearest spot, away from it, where no square round it is over the limit.
+# The caller legalizes afterwards.
+proc spread_clock_cells {ports square limit} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    set bounds [list [expr {[$core xMin] / $dbu + 1}] [expr {[$core yMin] / $dbu + 1}] \
+        [expr {[$core xMax] / $dbu - 1}] [expr {[$core yMax] / $dbu - 1}]]
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keepouts [list [expr {[$box xMin] / $dbu - 2}] [expr {[$box yMin] / $dbu - 2}] \
+                [expr {[$box xMax] / $dbu + 2}] [expr {[$box yMax] / $dbu + 2}]]
+        }
+    }
+
+    set points {}
+    foreach inst [clock_cells $ports] {
+        lappend points [list {*}[clock_cell_centre $inst] $inst]
+    }
+    set moved 0
+    while {1} {
+        lassign [fullest_square $points $square] worst west south inside
+        if {$worst <= $limit} {
+            break
+        }
+
+        # try the members furthest from the crowd's middle first
+        set middle_x 0.0
+        set middle_y 0.0
+        foreach point $inside {
+            set middle_x [expr {$middle_x + [lindex $point 0] / $worst}]
+            set middle_y [expr {$middle_y + [lindex $point 1] / $worst}]
+        }
+        set order {}
+        foreach point $inside {
+            lappend order [list [expr {hypot([lindex $point 0] - $middle_x, [lindex $point 1] - $middle_y)}] $point]
+        }
+        set found ""
+        foreach entry [lsort -real -decreasing -index 0 $order] {
+            set point [lindex $entry 1]
+            lassign $point x y inst
+            set others [lsearch -all -inline -not -exact $points $point]
+            set away [expr {atan2($y - $middle_y, $x - $middle_x)}]
+            foreach radius {1 2 3 4 5 6 7 8 10 12 14 16 20} {
+                foreach turn {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
+                    set angle [expr {$away + $turn * acos(-1) / 8}]
+                    set spot_x [expr {$x + $radius * cos($angle)}]
+                    set spot_y [expr {$y + $radius * sin($angle)}]
+                    lassign $bounds low_x low_y high_x high_y
+                    if {$spot_x < $low_x || $spot_x > $high_x || $spot_y < $low_y || $spot_y > $high_y} {
+                        continue
+                    }
+                    set blocked 0
+                    foreach box $keepouts {
+                        lassign $box box_x0 box_y0 box_x1 box_y1
+                        if {$spot_x > $box_x0 && $spot_x < $box_x1 && $spot_y > $box_y0 && $spot_y < $box_y1} {
+                            set blocked 1
+                        }
+                    }
+                    if {!$blocked && [clock_spot_free $spot_x $spot_y $others $square $limit]} {
+                        set found [list $point $spot_x $spot_y $others]
+                        break
+                    }
+                }
+                if {$found ne ""} {
+                    break
+                }
+            }
+            if {$found ne ""} {
+                break
+            }
+        }
+        if {$found eq ""} {
+            puts "clock cells: no free spot near ($west, $south), $worst cells left there"
+            break
+        }
+
+        # move the cell by its centre
+        lassign $found point spot_x spot_y others
+        set inst [lindex $point 2]
+        set box [$inst getBBox]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {round($spot_x * $dbu - [$box getDX] / 2.0)}] [expr {round($spot_y * $dbu - [$box getDY] / 2.0)}]
+        set points [concat $others [list [list $spot_x $spot_y $inst]]]
+        incr moved
+    }
+    puts "clock cells: $moved moved out of crowded squares"
+    return $moved
+}
+
+# spread and legalize until legalizing leaves no square over the limit
+proc place_clock_cells {ports square limit {rounds 5}} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        if {[spread_clock_cells $ports $square $limit] > 0} {
+            detailed_placement
+        }
+        if {[report_clock_density $ports $square $limit] <= $limit} {
+            return
+        }
+    }
+    puts "clock cells: squares over the limit remain after $rounds rounds"
+}
+
+# report the fullest square and return its count
+proc report_clock_density {ports square limit} {
+    set points {}
+    foreach inst [clock_cells $ports] {
+        lappend points [list {*}[clock_cell_centre $inst] $inst]
+    }
+    lassign [fullest_square $points $square] worst west south
+    puts [format "clock cells: %d buffers and inverters, the fullest %g um square at (%.1f, %.1f) holds %d (limit %d)" \
+        [llength $points] $square $west $south $worst $limit]
+    return $worst
+}
+
+# take the clock pins of the given macros off their nets
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers. Freed before the tree is built, they are hung on
+# the register tree afterwards.
+proc free_macro_clock_pins {masters pins} {
+    set block [ord::get_db_block]
+    set freed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} {
+            continue
+        }
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend freed [list $iterm [[$iterm getNet] getName]]
+                $iterm disconnect
+            }
+        }
+    }
+    puts "clock cells: [llength $freed] memory clock pins freed"
+    return $freed
+}
+
+# hang freed clock pins beside the nearest ungated leaf of the tree
+# A leaf is a net that a clock buffer drives and that reaches register clock
+# pins. Gated leaves are left out, since the memories run on the free clock.
+# Each memory gets a buffer of its own, like the leaf's and fed from the same
+# net, so that its clock pins arrive with the leaf's registers and load no
+# leaf.
+proc hang_macro_clock_pins {freed ports} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set pending {}
+    foreach port $ports {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+                incr registers
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$registers > 0 && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+            lappend leaves [list $driver {*}[clock_cell_centre $driver]]
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "clock cells: no ungated leaf of the tree found"
+    }
+
+    # group the pins by memory
+    set memories {}
+    foreach entry $freed {
+        set iterm [lindex $entry 0]
+        dict lappend memories [[$iterm getInst] getName] $iterm
+    }
+
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    dict for {name iterms} $memories {
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $iterms]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $iterms]}]
+        }
+        set nearest ""
+        set distance 1e9
+        foreach leaf $leaves {
+            lassign $leaf driver leaf_x leaf_y
+            set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$length < $distance} {
+                set nearest $driver
+                set distance $length
+            }
+        }
+
+        # buffer the pins from the leaf's own input net
+        set feed [[$nearest findITerm A] getNet]
+        set pins {}
+        foreach iterm $iterms {
+            $iterm connect $feed
+            lappend pins [get_pins $name/[[$iterm getMTerm] getName]]
+        }
+        set memory [$block findInst $name]
+        set box [$memory getBBox]
+        set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -2.0 : 2.0}]
+        set buffer [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $pins \
+            -location [list [expr {$x + $side}] $y] -buffer_name clkbuf_memory -net_name clknet_memory]
+        puts [format "clock cells: %s clocked beside %s, %.1f um away" $name [$nearest getName] $distance]
+    }
+}
