@@ -3,3 +3,12 @@ srr_pipe,01-first-synthesis,place,0.0573,0.0,0.0006,,,4419.4,e141a01
 srr_pipe,01-first-synthesis,clock,0.0406,0.0,0.0100,,,4419.4,e141a01
 umber_srr,01-first-synthesis,place,0.0867,0.0,0.0000,,,6687.6,e141a01
 srr_pipe,02-queue-depth-32,place,0.0544,0.0,0.0006,,,4709.1,8cc1f93
+srr_pipe,03-bank-pin-access,groute,0.0281,0.0,0.0102,0,,,4d2372d-dirty
+srr_pipe,03-bank-pin-access,route,,,,0,727,,4d2372d-dirty
+srr_pipe,03-bank-pin-access,route,,,,0,0,,4d2372d-dirty
+srr_pipe,04-clock-cells,clock,0.0272,0.0,0.0100,,,,4d2372d-dirty
+srr_pipe,05-routed-parasitics,route,0.0429,0.0,0.0081,0,0,4526.7,4d2372d-dirty
+srr_pipe,05-routed-parasitics,signoff-slack,0.0470,0.0,0.0080,,,4526.7,4d2372d-dirty
+srr_pipe,06-utilization,final,0.0326,0.0,0.0086,0,0,4518.3,4d2372d-dirty
+srr_pipe,06-utilization,signoff-slack,0.0347,0.0,0.0087,,,4518.3,4d2372d-dirty
+srr_pipe,07-signoff,signoff,0.0347,0.0,0.0087,0,0,4518.3,4d2372d-dirty

@@ -1,0 +1,23 @@
+name,figure,value
+srr_pipe,bench_bist_cycles,2568
+srr_pipe,bench_cycles,3018
+srr_pipe,bench_latency_max_cycles,12
+srr_pipe,bench_latency_min_cycles,12
+srr_pipe,bench_merge_first_toggle_rate,0.064
+srr_pipe,bench_merge_shared_taps,14.67
+srr_pipe,bench_merge_toggle_rate,0.254
+srr_pipe,bench_quads_per_cycle,1
+srr_pipe,bench_trilinear_cycles_per_quad,2
+srr_pipe,bench_updates_per_cycle,0.5
+srr_pipe,cell_area_um2,4518.34
+srr_pipe,core_area_um2,10638
+srr_pipe,die_area_um2,11100.6
+srr_pipe,excepted_endpoints,0
+srr_pipe,exceptions,9
+srr_pipe,hold_slack_ns,0.008686
+srr_pipe,period_ns,1
+srr_pipe,power_mw,16.1361
+srr_pipe,setup_slack_ns,0.034681
+srr_pipe,synth_cells,24152
+srr_pipe,timed_endpoints,42676
+srr_pipe,wire_length_um,156064
