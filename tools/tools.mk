@@ -35,7 +35,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.digest
 	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$*/synth.log
 
 # layout stages of a level, each in a fresh session of the router
-LAYOUT = $(LAYPNR) -exit -no_init -threads $(THREADS)
+LAYOUT = TOOL_HOOKS=tools/hooks.tcl $(LAYPNR) -exit -no_init -threads $(THREADS)
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.digest
 	@echo "floorplan: $*"
