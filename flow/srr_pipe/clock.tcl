@@ -11,13 +11,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # free the bank clock pins
 set freed [free_macro_clock_pins $macros $macro_clock_pins]
 
+# add the router's own tree options, where it has a hook file
+set tree_options {}
+if {[info exists ::env(TOOL_HOOKS)]} {
+    source $::env(TOOL_HOOKS)
+    set tree_options [tool_clock_tree_options $clock_skew_limit]
+}
+
 # build the tree
 # The trunk is priced on M5, which has under half the resistance of the
-# platform's clock wire figure, and the skew is bounded so that the tree does
-# not trade it for slack.
+# platform's clock wire figure, and the skew is bounded where the router can,
+# so that the tree does not trade it for slack.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -max_skew $clock_skew_limit
+    -sink_clustering_enable {*}$tree_options
 set_propagated_clock [all_clocks]
 
 # hang the banks on the register tree
