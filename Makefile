@@ -75,7 +75,7 @@ $(BUILD)/%/place.digest: $(BUILD)/%/floorplan.odb FORCE
 
 $(BUILD)/%/clock.digest: $(BUILD)/%/place.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
-		flow/$*/config.tcl flow/$*/clock.tcl flow/common/clock_cells.tcl)
+		flow/$*/config.tcl flow/$*/clock.tcl flow/common/clock_cells.tcl tools/hooks.tcl)
 
 $(BUILD)/%/groute.digest: $(BUILD)/%/clock.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
@@ -259,7 +259,7 @@ netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
 # Flat timing and skew read the sign-off outputs of both levels: the top's
 # run of slack and electrical, and the pipe's whole run.
 FLAT_TOP ?= $(BUILD)/signoff/top.slack
-FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe
+FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
 FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
 TOP_CHECKS := $(BUILD)/umber_srr/checks
 .PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps

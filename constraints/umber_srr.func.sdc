@@ -70,10 +70,13 @@ set_false_path -hold -from [get_clocks tclk] -to [get_clocks pclk]
 # outside and one tclk period inside.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks tclk] -to [get_ports {apb_prdata[*]}]
 
-# scan outputs
+# scan inputs and outputs
 # The chains carry data only while scan_en is high, which the shift mode times
-# at 10 ns. In this mode nothing reads the scan outputs, whose paths from the
-# southern pipes cross the whole die.
+# at 10 ns. In this mode no flop takes its scan input, and nothing reads the
+# scan outputs, whose paths from the southern pipes cross the whole die. The
+# scan input of the pclk chain would otherwise be timed against the tclk
+# input delay under the one-period bound between the clocks.
+set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # resets

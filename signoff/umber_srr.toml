@@ -1,4 +1,4 @@
-include = "signoff/umber_srr.limits.toml"
+include = ["signoff/umber_srr.limits.toml", "signoff/umber_srr.bumps.toml"]
 design = "design.json"
 
 [files]

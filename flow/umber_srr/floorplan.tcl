@@ -32,16 +32,16 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # size the core
-# The pipes stack north to south with a channel above each, their east edges
-# one buffer strip short of the core's east edge. The top's own logic and the
-# store banks fill a column on the west. A strip along the north edge holds
-# the update, APB and memory test logic below their pins, and a narrow one
-# along the south edge leaves room for the last store bank, which is a little
-# taller than a pipe.
+# The pipes stack north to south with a channel above each, the northern one
+# against the core's north edge, their east edges one buffer strip short of
+# the core's east edge. The top's own logic and the store banks fill a column
+# on the west, whose north end holds the update, APB and memory test logic
+# below their pins. A narrow strip along the south edge leaves room for the
+# last store bank, which is a little taller than a pipe.
 set site_width 0.054
 set row_height 0.270
 set pitch [expr {$pipe_height + $pipe_channel}]
-set core_height [expr {ceil((4 * $pitch + $north_strip + $south_strip) / $row_height) * $row_height}]
+set core_height [expr {ceil((4 * $pitch + $south_strip) / $row_height) * $row_height}]
 set core_width [expr {ceil(($column_width + $pipe_width + $east_strip) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -53,15 +53,19 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # place the pipes north to south, on the 0.432 um grid of their own floorplan
+# Each pipe is rounded up onto the grid, so that no channel grows past its
+# width.
 set grid 0.432
-set core_top [expr {$core_margin + $core_height}]
+set ceiling [expr {$core_margin + $core_height}]
 set pipe_x [expr {floor(($core_margin + $core_width - $east_strip - $pipe_width) / $grid) * $grid}]
 set index 0
 foreach pipe $pipes {
-    set pipe_y [expr {floor(($core_top - $north_strip - $pipe_channel - $index * $pitch - $pipe_height) / $grid) * $grid}]
+    set pipe_y [expr {ceil(($ceiling - $pipe_channel - $pipe_height) / $grid) * $grid}]
     place_macro -macro_name [$pipe getName] -location [list $pipe_x $pipe_y] -orientation R0
     dict set pipe_rows $index [list $pipe_y [expr {$pipe_y + $pipe_height}]]
-    puts [format "floorplan: %s at %.3f %.3f" [$pipe getName] $pipe_x $pipe_y]
+    puts [format "floorplan: %s at %.3f %.3f, channel above %.3f um" [$pipe getName] $pipe_x $pipe_y \
+        [expr {$ceiling - $pipe_y - $pipe_height}]]
+    set ceiling $pipe_y
     incr index
 }
 

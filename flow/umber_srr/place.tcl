@@ -3,9 +3,10 @@
 source flow/umber_srr/config.tcl
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/umber_srr/modes.tcl
 
 read_db $build/floorplan.odb
-read_timing
+read_modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # place without pins, chain the scan flops by location, then place the pins
@@ -33,14 +34,11 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/place.setup.txt
 report_checks -path_delay min -group_path_count 5 > $build/reports/place.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place.electrical.txt
-report_worst_slack -max > $build/reports/place.summary.txt
-report_worst_slack -min >> $build/reports/place.summary.txt
-report_wns >> $build/reports/place.summary.txt
-report_tns >> $build/reports/place.summary.txt
-report_design_area >> $build/reports/place.summary.txt
-report_wns
-report_tns
+set channel [open $build/reports/place.summary.txt w]
+puts $channel [join [scene_summary] \n]
+close $channel
 report_design_area
+report_design_area >> $build/reports/place.summary.txt
 
 save_stage place
 write_verilog $build/place.v

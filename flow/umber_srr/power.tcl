@@ -8,17 +8,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # lay the core grid
 # Rails on M1 and M2, straps on M7 (vertical), M8 (horizontal) and M9
-# (vertical). The bumps feed the M9 straps.
+# (vertical). M8 and M9 carry nothing but supply, so their straps are as wide
+# and as close as the rules allow, which also widens them over every bank
+# row. The bumps feed the M9 straps, and at a pitch of 6 um every 16 um pad
+# covers at least two straps of its own rail.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {2 * $strap_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {2 * $strap_pitch}] -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing -pitch $top_strap_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
-# The deck wants wider spacing between M8 and M9 cuts than the default array gives.
+# Space the M8 to M9 cuts wider than the default array, which breaks the
+# deck's V8 spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # land on the pipes

@@ -1,0 +1,47 @@
+# umber_srr ECO on the routed database
+
+source flow/umber_srr/config.tcl
+source flow/common/setup.tcl
+source flow/umber_srr/modes.tcl
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+file mkdir $build/reports
+
+# time the extracted wires in every mode
+read_routed_parasitics $build/eco.spef
+read_modes
+set before [scene_summary]
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "eco: before, worst setup slack %.2f ps, worst hold slack %.2f ps" $setup $hold]
+
+# mend the last misses
+# Cells are sized and buffers added under an incremental route, and only the
+# touched nets are routed again.
+lassign [split $signal_layers -] bottom_layer top_layer
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+    global_route -start_incremental
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
+}
+
+# Route once more before saving, since extraction drops the router's patches.
+detailed_route {*}$route_args -output_drc $build/reports/eco.drc.rpt
+set violations [drt::detailed_route_num_drvs]
+save_stage eco
+
+# report every mode on extracted wires
+read_routed_parasitics $build/eco.spef
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/eco.setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/eco.hold.txt
+set channel [open $build/reports/eco.summary.txt w]
+puts $channel "before:\n  [join $before "\n  "]"
+puts $channel [join [scene_summary] \n]
+puts $channel "router violations $violations"
+close $channel
