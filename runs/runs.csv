@@ -12,3 +12,9 @@ srr_pipe,05-routed-parasitics,signoff-slack,0.0470,0.0,0.0080,,,4526.7,4d2372d-d
 srr_pipe,06-utilization,final,0.0326,0.0,0.0086,0,0,4518.3,4d2372d-dirty
 srr_pipe,06-utilization,signoff-slack,0.0347,0.0,0.0087,,,4518.3,4d2372d-dirty
 srr_pipe,07-signoff,signoff,0.0347,0.0,0.0087,0,0,4518.3,4d2372d-dirty
+umber_srr,02-floorplan-review,place,0.1416,0.0,0.0003,,,,6f1cf75-dirty
+umber_srr,03-clock-trunk,clock,0.0512,0.0,0.0101,,,,6f1cf75-dirty
+umber_srr,04-route,groute,0.0295,0.0,0.0108,0,,,6f1cf75-dirty
+umber_srr,04-route,route,0.0541,0.0,0.0094,0,0,,6f1cf75-dirty
+umber_srr,04-route,final,0.0668,0.0,0.0097,0,0,8453.7,6f1cf75-dirty
+umber_srr,05-signoff-slack,signoff-slack,0.0482,0.0,0.0120,,,8453.7,6f1cf75-dirty
