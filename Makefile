@@ -189,9 +189,13 @@ own-checks-case:
 FORCE:
 
 # landing checks, as CI runs them
-.PHONY: ci model
+.PHONY: ci model signoff
 ci:
 	scripts/ci.sh
+
+# every level rebuilt to GDS and signed off, with the own checks
+signoff:
+	scripts/signoff.sh
 
 # protocol models, outside CI
 model:

@@ -1,0 +1,44 @@
+#!/bin/bash
+# Rebuild every level and sign it off
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# the pipe, its own checks and its sign-off
+step layout-srr_pipe make gds-srr_pipe
+step own-checks-srr_pipe make own-checks-srr_pipe own-checks-case
+step signoff-srr_pipe signoff run signoff/srr_pipe.toml --out build/signoff/srr_pipe.full
+
+# the top, its own checks and its sign-off
+step layout-umber_srr make gds-umber_srr
+step own-checks-umber_srr make check-channels check-channels-case check-clock-density-umber_srr check-vt-share-umber_srr
+step netlist-checks make netlist-checks netlist-cases NETLIST_STAGE=final
+step signoff-umber_srr signoff run signoff/umber_srr.toml --out build/signoff/umber_srr.full
+
+# timing across the hierarchy, from both runs' parasitics
+step flat-timing make flat-timing flat-timing-case FLAT_TOP=build/signoff/umber_srr.full
+step hierarchy-skew make hier-skew hier-skew-case FLAT_TOP=build/signoff/umber_srr.full
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
