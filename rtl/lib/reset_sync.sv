@@ -21,7 +21,9 @@ module reset_sync (
     end
   end
 
-  // bypass the flops in test mode
-  assign rst_out_n = test_mode ? rst_in_n : synced_n;
+  // Bypass the flops in test mode. The second flop is clear whenever the raw
+  // reset is asserted, so an OR gives the mux's function with the raw reset
+  // behind test_mode alone, and no path around the flops in functional mode.
+  assign rst_out_n = synced_n | (test_mode & rst_in_n);
 
 endmodule
