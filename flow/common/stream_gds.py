@@ -31,11 +31,26 @@ for cell in layout.each_cell():
 # A hardened block's layout comes first and brings the kit's cells that it
 # uses, so each later file replaces a cell of the same name instead of adding
 # its shapes a second time.
+# A block's via cells can share a name with the design's own vias and still
+# differ in shape, so they are renamed after the block before the merge.
+save_part = pya.SaveLayoutOptions()
+save_part.gds2_write_timestamps = False
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-for path in cells.split():
+for index, path in enumerate(cells.split()):
+    part = pya.Layout()
+    part.read(path)
+    renamed = 0
+    owner = part.top_cells()[0].name if part.top_cells() else f"part{index}"
+    for cell in part.each_cell():
+        if cell.name.startswith("VIA"):
+            cell.name = f"{owner}_{cell.name}"
+            renamed += 1
+    if renamed:
+        path = f"{stream}.part{index}.gds"
+        part.write(path, save_part)
     layout.read(path, merge)
-    print(f"stream_gds: merged {path}")
+    print(f"stream_gds: merged {path}, {renamed} via cells renamed")
 
 # keep the design's own tree
 # Memories without a layout stay as empty cells, which sign-off takes as
@@ -49,5 +64,8 @@ missing = [cell.name for cell in streamed.each_cell()
 if missing:
     fail(f"{len(missing)} cells without a layout: {' '.join(sorted(missing)[:10])}")
 
-streamed.write(stream)
+# write without time stamps, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+streamed.write(stream, save)
 print(f"stream_gds: wrote {stream} with {streamed.cells()} cells")
