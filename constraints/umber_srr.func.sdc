@@ -73,11 +73,14 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks tclk] -to [get_ports 
 # scan inputs and outputs
 # The chains carry data only while scan_en is high, which the shift mode times
 # at 10 ns. In this mode no flop takes its scan input, and nothing reads the
-# scan outputs, whose paths from the southern pipes cross the whole die. The
-# scan input of the pclk chain would otherwise be timed against the tclk
-# input delay under the one-period bound between the clocks.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan outputs, whose paths from the southern pipes cross the whole die.
+set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks tclk]
 set_false_path -to [get_ports {scan_out[*]}]
+# The last chain holds the bridge's pclk flops. Its scan input is timed against
+# tclk, so it crosses into pclk: it keeps a bound of one pclk period, which a
+# static input meets, and no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[143]}] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports {scan_in[143]}] -to [get_clocks pclk]
 
 # resets
 # trst_n and prst_n are asserted asynchronously and released through the reset

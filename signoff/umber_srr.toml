@@ -70,6 +70,41 @@ scheme = "qualified"
 from = ["u_control_regs.response_error*"]
 reason = "response flag held in a tclk register, taken into pclk once the synchronized acknowledge toggle arrives"
 
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+    "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+    "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "upd_data[89]", "upd_data[90]", "upd_data[91]", "upd_data[92]", "upd_data[93]",
+    "upd_data[94]", "upd_data[95]", "upd_data[96]", "upd_data[97]", "upd_data[98]", "upd_data[99]", "upd_data[100]", "upd_data[101]",
+    "upd_data[102]", "upd_data[103]", "upd_data[104]", "upd_data[105]", "upd_data[106]", "upd_data[107]", "upd_data[108]", "upd_data[109]",
+    "upd_data[110]", "upd_data[111]", "upd_data[112]", "upd_data[113]", "upd_data[114]", "upd_data[115]", "upd_data[116]", "upd_data[117]",
+    "upd_data[118]", "upd_data[119]", "upd_data[120]", "upd_data[121]", "upd_data[122]", "upd_data[123]", "upd_data[124]", "upd_data[125]",
+    "upd_data[126]", "upd_data[127]",
+]
+reason = "a slot register holds 13 bits, so APB write data above bit 12 is ignored; update beat bits 127:89 are unused and must be zero (interface specification, sections Registers and Update beat)"
+
+# scan and read-data paths between the clocks
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan inputs reach only the scan flops' SI pins, which scan_en holds out of use in func and bist"
+
+[[crossing]]
+scheme = "static"
+from = ["u_apb_bridge.pslverr_held"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "the last flop of the pclk chain drives scan_out[143] only as the chain's end, which is read in shift mode alone, on tclk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control_regs.response_data"]
+to = ["apb_prdata"]
+reason = "read data stand still in tclk registers from before the acknowledge toggle is synchronized into pclk until the next transfer, and the APB master samples apb_prdata only with apb_pready"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
