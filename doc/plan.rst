@@ -199,7 +199,9 @@ the run records correct them from the first synthesis.
    Core at 53%                                     11,234
    ==============================================  =============
 
-That gives a core of about 134 x 84 um, 1.6 times as wide as tall. The four
+That gives a core of about 134 x 84 um, 1.6 times as wide as tall. The
+routed pipe grew 10% from its scan netlist rather than 15% (pipe run 06), and
+its core came to 130.464 x 81.540 um. The four
 banks stand in a row of about 57 um against the north edge, near the middle,
 mirrored in pairs (MY and R0). The M4 pins of each pair face one shared
 pin-access channel of about 12 um, which holds rows for the read-data
@@ -355,6 +357,31 @@ instantiated as its RTL stands.
 
 The latency is 12 cycles for each first beat and 13 for the second beat of a
 trilinear quad, within the specification's limit of 13 cycles.
+
+The first synthesis set ``MISS_QUEUE_DEPTH`` to 32, which gives 23,951 cells
+against 22,082 at 16 (pipe run 01). The top's own logic came to 7,242 cells
+before layout. It holds no more function than the plan gives it, and no logic
+is added to reach the estimate of 16,000.
+
+
+RTL freeze
+----------
+
+The RTL is frozen from commit e58aacb, after the layout runs of both levels
+called for their last changes (the wrapper's unwritten way, the reset
+synchronizer's test bypass). A later change needs a reason from a report, a
+review finding or a failing test. The final outlines follow from 53%
+utilization of the pipe, measured on its routed layout with 10% growth from
+the scan netlist, and from the floorplan of the top.
+
+.. table:: Final outlines
+
+   =========  ==========  ===========  ==========  ===================
+   Level      Die width   Die height   Die area    Core
+   =========  ==========  ===========  ==========  ===================
+   srr_pipe   132.624 um  83.700 um    11,101 um2  130.464 x 81.540 um
+   umber_srr  217.944 um  389.340 um   84,855 um2  213.624 x 385.020 um
+   =========  ==========  ===========  ==========  ===================
 
 
 Estimates

@@ -25,8 +25,8 @@ step() {
 }
 
 step lock signoff lock
-step function-srr_pipe signoff run signoff/srr_pipe.toml --only lock,design,bench,mutants --out build/signoff/ci.srr_pipe
-step function-umber_srr signoff run signoff/umber_srr.toml --only lock,design,bench,mutants --out build/signoff/ci.umber_srr
+step function-srr_pipe signoff run signoff/srr_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.srr_pipe
+step function-umber_srr signoff run signoff/umber_srr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.umber_srr
 step flow-srr_pipe make ci-flow
 step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case
 step netlist-srr_pipe make netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case
