@@ -5,6 +5,49 @@ source flow/common/setup.tcl
 source flow/common/clock_cells.tcl
 source flow/umber_srr/modes.tcl
 
+# whether a clock cell at x y leaves every square round it within the limit
+# This replaces the common procedure for the top, which tries no square
+# whose west or south edge runs through the cell itself. The spreading then
+# moved one tree buffer along such a square's edge without end.
+proc clock_spot_free {x y others square limit} {
+    set near {}
+    foreach point $others {
+        lassign $point px py
+        if {abs($px - $x) <= $square && abs($py - $y) <= $square} {
+            lappend near $point
+        }
+    }
+    if {[llength $near] < $limit} {
+        return 1
+    }
+    set wests [list [expr {$x - $square}] $x]
+    set souths [list [expr {$y - $square}] $y]
+    foreach point $near {
+        lassign $point px py
+        if {$px >= $x - $square && $px <= $x} {
+            lappend wests $px
+        }
+        if {$py >= $y - $square && $py <= $y} {
+            lappend souths $py
+        }
+    }
+    foreach west $wests {
+        foreach south $souths {
+            set inside 0
+            foreach point $near {
+                lassign $point px py
+                if {$px >= $west && $px <= $west + $square && $py >= $south && $py <= $south + $square} {
+                    incr inside
+                }
+            }
+            if {$inside >= $limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 read_db $build/place.odb
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -29,7 +72,9 @@ proc clock_buffer {name master x y input output} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
+    if {$input ne ""} {
+        [$inst findITerm A] connect $input
+    }
     [$inst findITerm Y] connect $output
     return $inst
 }
@@ -181,10 +226,28 @@ foreach iterm [$tclk getITerms] {
 clock_buffer clock_register_root $clock_root_buffer $trunk_x [expr {$middle_y - 3.0}] $middle_net $registers
 detailed_placement
 
+# the span of the sinks on a net, the longer side of their box in microns
+proc sink_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend xs [[$iterm getBBox] xCenter]
+            lappend ys [[$iterm getBBox] yCenter]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return 0.0
+    }
+    return [microns [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
+}
+
 # collect the nets of the register tree
 # The tree takes the register root's net and every net behind the bridge
-# clock mux or behind a clock gate with many registers. A gate with few
-# registers drives them itself, which keeps the crowd of slot gates free of
+# clock mux or behind a clock gate with many registers, or with registers
+# spread over more than 20 um. A gate whose few registers stand close
+# together drives them itself, which keeps the crowd of slot gates free of
 # tree buffers.
 proc clock_nets_behind {net} {
     set nets [list $net]
@@ -214,7 +277,7 @@ foreach net [clock_nets_behind $registers] {
             set gate [$iterm getInst]
         }
     }
-    if {$gate ne "" && [llength [$net getITerms]] <= $clock_gate_fanout + 1} {
+    if {$gate ne "" && [llength [$net getITerms]] <= $clock_gate_fanout + 1 && [sink_span $net] <= 20.0} {
         lappend gated_nets [list $net $gate]
     } else {
         lappend tree_nets [$net getName]
@@ -223,18 +286,55 @@ foreach net [clock_nets_behind $registers] {
 set tree_nets [lsort -unique $tree_nets]
 puts "clock: register tree on [llength $tree_nets] nets, [llength $gated_nets] clock gates drive their registers alone"
 
-# build the register tree
-# The trees behind the clock gates and the bridge clock mux come first. The
-# tree of the register root then counts their delay, so that the registers
-# behind a gate end with the rest.
+# stand each gate that drives its registers alone in their middle
+# Placed beside its enable logic, a gate drove its registers over up to
+# 190 um of bare wire, whose delay the placed estimate put 74 ps above the
+# routed one. Beside its registers the wire is short, and the register tree
+# carries the clock to the gate.
+foreach entry $gated_nets {
+    lassign $entry net gate
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend xs [[$iterm getBBox] xCenter]
+            lappend ys [[$iterm getBBox] yCenter]
+        }
+    }
+    set box [$gate getBBox]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs] - [$box getDX]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys] - [$box getDY]) / 2}]
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+}
+detailed_placement
+
+# add the router's own tree options, where it has a hook file
+# The bound on skew keeps the tree builder from spending skew on slack. It
+# is the pipe's 30 ps.
+set tree_options {}
+if {[info exists ::env(TOOL_HOOKS)]} {
+    source $::env(TOOL_HOOKS)
+    set tree_options [tool_clock_tree_options 30]
+}
+
+# build the trees behind the clock gates and the bridge clock mux
+# These come first, so that the register tree counts their delay and the
+# registers behind a gate end with the rest.
 set gate_nets [lsearch -all -inline -not -exact $tree_nets tclk_registers]
-clock_tree_synthesis -clk_nets $gate_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -clk_nets $gate_nets -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+
+# build the register tree
 # The leaves gather up to 64 sinks within 40 um, since the slot gates stand
 # close together and smaller clusters crowd their squares with buffers.
-clock_tree_synthesis -clk_nets tclk_registers -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+proc build_register_tree {} {
+    upvar #0 clock_root_buffer root clock_buffers buffers clock_cluster_size size \
+        clock_cluster_diameter diameter tree_options options
+    clock_tree_synthesis -clk_nets tclk_registers -root_buf $root -buf_list $buffers \
+        -sink_clustering_size $size -sink_clustering_max_diameter $diameter {*}$options
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+build_register_tree
 
 # size up the gates that drive their registers alone
 # Each takes the next drive strength while the slowest edge at its registers
@@ -243,6 +343,7 @@ set strengths [lsort -integer -unique [lmap cell [get_lib_cells */ICGx*_ASAP7_75
     if {![regexp {^ICGx(\d+)_} [get_name $cell] -> drive]} continue
     set drive
 }]]
+set resized 0
 foreach entry $gated_nets {
     lassign $entry net gate
     while {1} {
@@ -259,14 +360,25 @@ foreach entry $gated_nets {
             break
         }
         $gate swapMaster [[ord::get_db] findMaster ICGx${next}_$suffix]
+        incr resized
         estimate_parasitics -placement
     }
 }
+puts "clock: $resized steps of clock gate size"
 
-# hang each store bank on the register tree
-# Of the tree's nets whose driver stands within reach of the bank's clock
-# pin, the bank takes the one that brings its clock nearest the mean arrival
-# of the registers, since the nearest leaf alone brought it up to 50 ps late.
+# Build the register tree again on the sized gates, since the first tree
+# balanced each gate with the delay of its first size, and a sized gate's
+# registers came up to 57 ps early.
+if {$resized > 0} {
+    build_register_tree
+}
+
+# hang each store bank on the register tree, behind a buffer of its own
+# The buffer stands at the bank's clock pin, so that the pin's 25 fF and its
+# long wire load no tree net. Two banks hung on one upper net directly made
+# every register behind that net about 55 ps later. Of the tree's nets whose
+# driver stands within reach of the pin, the bank takes the one that brings
+# its clock nearest the mean arrival of the registers.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 set mean [mean_clock_arrival tclk slow]
@@ -289,9 +401,15 @@ while {[llength $pending] > 0} {
 }
 foreach entry $freed {
     set pin [lindex $entry 0]
-    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    set bank [[$pin getInst] getName]
+    set name $bank/[[$pin getMTerm] getName]
     set x [[$pin getBBox] xCenter]
     set y [[$pin getBBox] yCenter]
+    regexp {\[(\d+)\\?\]} $bank -> index
+    set buffer_net [clock_net tclk_memory_$index]
+    set buffer [clock_buffer clock_memory_$index BUFx8_ASAP7_75t_R [expr {[microns $x] + 1.0}] [microns $y] "" $buffer_net]
+    $pin connect $buffer_net
+    set input [$buffer findITerm A]
     set best ""
     foreach candidate $tree {
         lassign $candidate net driver
@@ -299,10 +417,10 @@ foreach entry $freed {
         if {[microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $clock_memory_reach} {
             continue
         }
-        $pin connect $net
+        $input connect $net
         estimate_parasitics -placement
         set offset [expr {[clock_arrival [get_pins $name] slow] - $mean}]
-        $pin disconnect
+        $input disconnect
         if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
             set best [list $net $offset]
         }
@@ -311,9 +429,10 @@ foreach entry $freed {
         error "clock: no tree net within $clock_memory_reach um of $name"
     }
     lassign $best net offset
-    $pin connect $net
+    $input connect $net
     puts [format "clock: %s on %s, %+.1f ps from the mean" $name [$net getName] $offset]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # delay the clock gates whose registers come early
