@@ -18,3 +18,6 @@ umber_srr,04-route,groute,0.0295,0.0,0.0108,0,,,6f1cf75-dirty
 umber_srr,04-route,route,0.0541,0.0,0.0094,0,0,,6f1cf75-dirty
 umber_srr,04-route,final,0.0668,0.0,0.0097,0,0,8453.7,6f1cf75-dirty
 umber_srr,05-signoff-slack,signoff-slack,0.0482,0.0,0.0120,,,8453.7,6f1cf75-dirty
+umber_srr,06-skew,clock,0.0595,0.0,0.0100,,,,391886b-dirty
+umber_srr,06-skew,final,0.0358,0.0,0.0086,0,0,,391886b-dirty
+umber_srr,06-skew,signoff-slack,0.0371,0.0,0.0125,,,,391886b-dirty
