@@ -723,6 +723,7 @@ ignored or processed, and their results are not defined.
    ``rst_n`` of a pipe released                Pipe sweep done                             128 tclk cycles
    ``trst_n`` released                         ``rst_n`` of each pipe released             3 tclk edges                
    ``trst_n`` released                         Block ready, ``upd_ready`` high             260 tclk edges              
+   ``trst_n`` released in test mode            Block ready, ``upd_ready`` high             258 tclk edges
    Block ready                                 First APB transfer answered without error   at most 3 pclk cycles       
    ``prst_n`` released                         Bridge takes a transfer                     2 pclk edges                
    ``trst_n`` released in bist mode            ``mbist_done`` high                         2,560 to 2,700 tclk cycles  

@@ -2432,6 +2432,28 @@ module umber_srr_tb;
   localparam int BIST_LEAST_CYCLES = 2560;
   localparam int BIST_MOST_CYCLES = 2700;
 
+  // Both counts include the two edges of the tclk reset synchronizer, which
+  // test mode bypasses.
+  localparam int READY_EDGES = 260;
+  localparam int TEST_READY_EDGES = 258;
+
+  // count tclk edges from the release of trst_n until upd_ready is high
+  task automatic check_ready_edges(input int expected, input string mode_name);
+    int edges;
+    edges = 0;
+    while (upd_ready !== 1'b1 && edges <= expected + 20) begin
+      @(posedge tclk);
+      edges++;
+      #(tclk_period * 0.25);
+    end
+    if (edges != expected) begin
+      bench.fail($sformatf("%s: upd_ready rose %0d tclk edges after trst_n was released, expected %0d", mode_name,
+                           edges, expected));
+    end else begin
+      bench.note($sformatf("%s: upd_ready rose %0d tclk edges after trst_n was released", mode_name, edges));
+    end
+  endtask
+
   // run the memory BIST from reset
   task automatic test_bist();
     longint start;
@@ -2489,6 +2511,7 @@ module umber_srr_tb;
     trst_n = 1'b1;
     prst_n = 1'b1;
     bench.tclk_released_at = cycle;
+    check_ready_edges(READY_EDGES, "functional mode");
     wait_ready();
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
       bench.fail($sformatf("after reset to functional mode: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
@@ -2516,6 +2539,19 @@ module umber_srr_tb;
     trst_n = 1'b1;
     prst_n = 1'b1;
     bench.tclk_released_at = cycle;
+
+    // Read in the first cycle after the release. The bridge leaves reset with
+    // the raw resets, so it refuses the read with no wait state.
+    fork
+      check_ready_edges(TEST_READY_EDGES, "test mode");
+      begin
+        tclk_apb(1'b0, 12'h004, '0, response);
+        if (response.outcome != APB_DONE || !response.error || response.waits != 0) begin
+          bench.fail($sformatf("test mode: read in the first cycle after the resets: %s, pslverr %0d, %0d waits",
+                               response.outcome.name(), response.error, response.waits));
+        end
+      end
+    join
     while (!bench.tclk_ready_seen) begin
       @(negedge tclk);
     end
