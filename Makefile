@@ -319,7 +319,8 @@ runs/umber_srr.png: $(BUILD)/umber_srr/final.odb scripts/picture.tcl
 # typical supply, red at the specification's 1.9% share of the top
 IR_RUN ?= $(BUILD)/signoff/umber_srr
 IR_MAP ?= runs/umber_srr-ir.png
+IR_LIMIT ?= 1.9
 .PHONY: ir-map
 ir-map:
 	python3 scripts/ir_map.py --vdd $(IR_RUN)/ir/VDD.voltage.csv --vss $(IR_RUN)/ir/VSS.voltage.csv \
-		--supply 0.7 --limit 1.9 --out $(IR_MAP)
+		--supply 0.7 --limit $(IR_LIMIT) --out $(IR_MAP)

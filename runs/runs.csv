@@ -21,3 +21,5 @@ umber_srr,05-signoff-slack,signoff-slack,0.0482,0.0,0.0120,,,8453.7,6f1cf75-dirt
 umber_srr,06-skew,clock,0.0595,0.0,0.0100,,,,391886b-dirty
 umber_srr,06-skew,final,0.0358,0.0,0.0086,0,0,,391886b-dirty
 umber_srr,06-skew,signoff-slack,0.0371,0.0,0.0125,,,,391886b-dirty
+umber_srr,07-signoff,signoff,0.0371,0.0,0.0125,0,28661,2804.6,b05223f
+srr_pipe,08-signoff-pass,signoff,0.0347,0.0,0.0087,0,0,4518.3,e58aacb

@@ -21,3 +21,27 @@ srr_pipe,setup_slack_ns,0.034681
 srr_pipe,synth_cells,24152
 srr_pipe,timed_endpoints,42676
 srr_pipe,wire_length_um,156064
+umber_srr,bench_bist_cycles,2568
+umber_srr,bench_cycles,3018
+umber_srr,bench_latency_max_cycles,12
+umber_srr,bench_latency_min_cycles,12
+umber_srr,bench_merge_first_toggle_rate,0.064
+umber_srr,bench_merge_shared_taps,14.67
+umber_srr,bench_merge_toggle_rate,0.254
+umber_srr,bench_quads_per_cycle,1
+umber_srr,bench_trilinear_cycles_per_quad,2
+umber_srr,bench_updates_per_cycle,0.5
+umber_srr,cell_area_um2,2804.57
+umber_srr,core_area_um2,82249.5
+umber_srr,die_area_um2,84854.3
+umber_srr,excepted_endpoints,922
+umber_srr,exceptions,31
+umber_srr,hold_slack_ns,0.012516
+umber_srr,latency_spread_cycles,0
+umber_srr,max_delays_ns,16
+umber_srr,period_ns,1
+umber_srr,power_mw,86.3356
+umber_srr,setup_slack_ns,0.03708
+umber_srr,synth_cells,7360
+umber_srr,timed_endpoints,28713
+umber_srr,wire_length_um,364960
