@@ -63,3 +63,16 @@ and 1.26% at 1.25 times its power, within the 3% of the requirements. The grid
 was not changed for IR, so the maps in ``runs/srr_pipe-ir.png`` and
 ``runs/umber_srr-ir.png`` are the only ones. Power and IR figures rest on the
 typical-only SRAM views and are estimates.
+
+A first try at the fix
+----------------------
+
+After the run, the connection from the M2 rails to the M7 straps took a cut
+pitch of 0.078 um and the top was rebuilt from its floorplan (2 minutes).
+``signoff run --only drc`` on that layout found no V6 marker and nothing else
+outside the stock rules. The same rebuild, however, left five 10 um squares
+with nine clock buffers or inverters against the limit of eight
+(``check_clock_density``: fullest square at (33.05, 198.59) um, among the
+slot-broadcast and register-tree leaf buffers), so the change was not kept.
+The next run takes the cut pitch together with a look at the clock-cell
+spreading step that the top and the pipe share.
