@@ -11,6 +11,8 @@ top_supply_layer = "M6"
 
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 macro_mw = { fakeregfile_128x64 = 1.5 }
 
 [[timing.clock]]
@@ -24,3 +26,7 @@ name = ["tclk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 11101

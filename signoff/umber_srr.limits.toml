@@ -11,6 +11,8 @@ top_supply_layer = "M9"
 
 [power]
 workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 macro_mw = { fakeram_256x128 = 4.0 }
 
 [[timing.clock]]
@@ -80,3 +82,7 @@ max = 13
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 84855

@@ -365,6 +365,10 @@ class srr_bench;
   longint window_updates;
   longint window_start;
   longint window_stop;
+  realtime window_first_ns[PIPES];
+  realtime window_last_ns[PIPES];
+  realtime cycle_start_ns;
+  realtime cycle_end_ns;
   bit window_has_previous[PIPES];
   logic [639:0] window_previous[PIPES];
   real coordinate_toggles;
@@ -462,8 +466,10 @@ class srr_bench;
     clear_at = cycle + 4;
   endfunction
 
-  function void start_cycle(longint now);
+  function void start_cycle(longint now, realtime start_ns, realtime end_ns);
     cycle = now;
+    cycle_start_ns = start_ns;
+    cycle_end_ns = end_ns;
     if (cycle == clear_at) begin
       clear_models();
     end
@@ -551,8 +557,10 @@ class srr_bench;
     end
     if (window_beats[pipe] == 0) begin
       window_first[pipe] = cycle;
+      window_first_ns[pipe] = cycle_start_ns;
     end
     window_last[pipe] = cycle;
+    window_last_ns[pipe] = cycle_end_ns;
     window_beats[pipe]++;
     shared = 0;
     for (int tap = 0; tap < TAPS; tap++) begin
@@ -1043,7 +1051,7 @@ module umber_srr_tb;
   initial begin
     forever begin
       @(negedge tclk);
-      bench.start_cycle(cycle);
+      bench.start_cycle(cycle, $realtime - tclk_period / 2.0, $realtime + tclk_period / 2.0);
       for (int pipe = 0; pipe < PIPES; pipe++) begin
         bench.observe(pipe, qout_valid[pipe], qout_data[pipe]);
       end
@@ -1266,6 +1274,8 @@ module umber_srr_tb;
     real rate;
     real least_rate;
     longint cycles;
+    realtime steady_start_ns;
+    realtime steady_end_ns;
     quads = 3000;
     bench.note("binding slot 1 (16384 x 16384, tail 8) and slot 62 for updates");
     program_slot(1, make_slot(14, 14, 8, 1'b0));
@@ -1299,7 +1309,15 @@ module umber_srr_tb;
     bench.update_filler = 1'b0;
     wait_updates();
     least_rate = 2.0;
+    steady_start_ns = 0.0;
+    steady_end_ns = 1.0e12;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (bench.window_first_ns[pipe] > steady_start_ns) begin
+        steady_start_ns = bench.window_first_ns[pipe];
+      end
+      if (bench.window_last_ns[pipe] < steady_end_ns) begin
+        steady_end_ns = bench.window_last_ns[pipe];
+      end
       rate = real'(bench.window_beats[pipe]) / real'(bench.window_last[pipe] - bench.window_first[pipe] + 1);
       if (rate < least_rate) begin
         least_rate = rate;
@@ -1317,6 +1335,10 @@ module umber_srr_tb;
     $display("FIGURE merge_shared_taps %0.2f", bench.shared_taps / real'(4 * quads));
     $display("FIGURE updates_per_cycle %0.3f", real'(bench.window_updates) / real'(cycles));
     $display("FIGURE cycles %0d", cycles);
+
+    // bound the power window by the cycles in which every pipe delivers
+    $display("FIGURE virus_start_ns %0.1f", steady_start_ns);
+    $display("FIGURE virus_end_ns %0.1f", steady_end_ns);
     bench.report_lookups();
     check_counters();
   endtask
