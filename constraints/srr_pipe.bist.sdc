@@ -7,6 +7,9 @@ create_clock -name tclk -period 1000 [get_ports tclk]
 set_clock_uncertainty -setup 30 [get_clocks tclk]
 set_clock_uncertainty -hold 8 [get_clocks tclk]
 
+# clock-path transition
+set_max_transition -clock_path 100 [all_clocks]
+
 # mode
 # Memory test mode holds the scan controls low and the memory test control high.
 set_case_analysis 0 [get_ports test_mode]

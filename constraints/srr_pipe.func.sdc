@@ -7,6 +7,9 @@ create_clock -name tclk -period 1000 [get_ports tclk]
 set_clock_uncertainty -setup 30 [get_clocks tclk]
 set_clock_uncertainty -hold 8 [get_clocks tclk]
 
+# clock-path transition
+set_max_transition -clock_path 100 [all_clocks]
+
 # mode
 # Functional mode holds the scan and memory test controls low.
 set_case_analysis 0 [get_ports test_mode]

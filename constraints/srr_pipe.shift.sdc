@@ -7,6 +7,9 @@ create_clock -name tclk -period 10000 [get_ports tclk]
 set_clock_uncertainty -setup 30 [get_clocks tclk]
 set_clock_uncertainty -hold 8 [get_clocks tclk]
 
+# clock-path transition
+set_max_transition -clock_path 100 [all_clocks]
+
 # mode
 # Shift mode holds test mode and scan enable high, which opens every clock gate and selects the scan inputs.
 set_case_analysis 1 [get_ports test_mode]

@@ -8,6 +8,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {tclk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {tclk pclk}]
 
+# clock-path transition
+set_max_transition -clock_path 100 [all_clocks]
+
 # mode
 # Memory test mode holds the scan controls low and the memory test control
 # high, and the bridge clock mux passes pclk.

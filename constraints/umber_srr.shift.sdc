@@ -10,6 +10,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks {tclk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {tclk pclk}]
 
+# clock-path transition
+set_max_transition -clock_path 100 [all_clocks]
+
 # mode
 # Shift mode holds test mode and scan enable high, which opens every clock
 # gate, selects the scan inputs and bypasses the reset synchronizers.

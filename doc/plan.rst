@@ -126,7 +126,23 @@ within 50 ps, half the skew limit, lets the budgets of the two levels add up.
 Flat timing of the whole die checks that they do.
 
 No 10 um square holds more than eight clock buffers or inverters, which a
-script of the project measures on the final layout of each level.
+script of the project measures on the flat final layout, with each pipe's
+clock cells in the top's coordinates, over every clock network (``tclk``,
+``pclk``, the bridge clock behind its mux and every gated clock). The clock
+cells are spread once the tree stands and are then fixed, so that later
+legalization cannot crowd them again, and the check is repeated after the
+last ECO stage. The top spreads its own clock cells against the pipe's clock
+cells near each pipe edge, which it reads from the pipe's final layout.
+
+Every mode's constraints limit the transition on clock paths to 100 ps, a
+tenth of the period. At SS a register's clock-to-output delay grows by about
+17 ps when its clock transition goes from 20 ps to 80 ps, and by about 32 ps
+at 160 ps (``DFFHQNx1`` at 2.9 fF), so beyond a tenth of the period the slow
+edge starts to eat the setup margin. The tree's buffers stay well inside the
+limit at SS: a ``BUFx12f`` reaches 100 ps only at about 75 fF and a
+``BUFx4`` at about 25 fF. A script of the project reads the transition at
+every pin of the clock trees of the final layouts, at each corner and mode,
+and ``make signoff`` fails where one is over.
 
 
 Port budgets
@@ -284,6 +300,15 @@ carries the current of four pipes and of its logic through thin M9 and M8
 straps from a 50 um array in which each rail has only half the bumps. The
 power is estimated at 2.2 W/mm2 over a pipe and 5.3 W/mm2 over a bank row,
 and the top's drop is expected to take most of its share.
+
+The virus power is taken over its steady window alone. The window opens at
+the rising edge of the first cycle in which every pipe has delivered a quad
+of the measured run and closes at the end of the last cycle in which every
+pipe still delivers. These are the cycles over which the run's quad rate
+(``quads_per_cycle``) is measured. Slot programming, the preload, the cache
+warm-up and the drain of the last updates lie outside it. The virus run
+prints the window's bounds in ns of simulation time as ``virus_start_ns``
+and ``virus_end_ns``, and power and IR analysis at both levels read them.
 
 SRAM power
 ~~~~~~~~~~
