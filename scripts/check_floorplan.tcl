@@ -6,6 +6,9 @@ set config_file $::env(CHECK_CONFIG)
 source $config_file
 
 # targets of the specification and the plan
+set die_width_frozen 132.624
+set die_height_frozen 83.700
+set die_area_limit 11101
 set target_utilization 0.53
 set utilization_low 0.40
 set target_aspect 1.6
@@ -36,8 +39,6 @@ proc layer_number {name} {
 
 # settings
 puts "check_floorplan: settings of $config_file"
-check [expr {$utilization == $target_utilization}] "planned utilization $utilization is the specification's $target_utilization"
-check [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] "planned aspect $aspect near $target_aspect"
 check [expr {$bank_channel <= $channel_limit}] "planned bank channel $bank_channel um within $channel_limit um"
 check [expr {$macro_halo >= $halo_least}] "planned keep-out $macro_halo um round the banks"
 foreach range [list $signal_layers $clock_layers] {
@@ -67,6 +68,12 @@ set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 check [expr {abs($core_width / $core_height - $target_aspect) <= $aspect_tolerance}] \
     [format "core %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+check [expr {abs($die_width - $die_width_frozen) < 0.001 && abs($die_height - $die_height_frozen) < 0.001}] \
+    [format "die %.3f x %.3f um is the frozen outline" $die_width $die_height]
+check [expr {$die_width * $die_height <= $die_area_limit}] \
+    [format "die area %.0f um2 within %d um2" [expr {$die_width * $die_height}] $die_area_limit]
 
 # utilization
 # Standard cells and macros over the core, without taps, fill and decap. The

@@ -15,11 +15,6 @@ set blocks {}
 set sdc constraints/srr_pipe.func.sdc
 
 # floorplan
-# The growth from the scan netlist to the routed layout was measured at 10%,
-# against the plan's first estimate of 15%.
-set utilization 0.53
-set growth 0.10
-set aspect 1.6
 set core_margin 1.08
 set bank_channel 12.0
 set macro_halo 1.0

@@ -13,37 +13,23 @@ read_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# measure the cells and banks
-# Flops count with their scan twins, since they are swapped below.
-set cell_area 0.0
-set macro_area 0.0
+# find the banks
 set banks {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[[$inst getMaster] isBlock]} {
         lappend banks $inst
-        continue
     }
-    set twin [scan_twin $master]
-    if {$twin ne ""} {
-        set master $twin
-    }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# size the core
-# The core holds the cells, grown by what the clock tree and repair add, and
-# the banks at the planned utilization.
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area * (1 + $growth) + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# lay the frozen outline
+# The core was sized once, from 53% utilization of the routed layout with 10%
+# growth from the scan netlist, and is frozen with the RTL, so that a later
+# netlist cannot move it.
+set core_width 130.464
+set core_height 81.540
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2 with scan flops, banks %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -31,21 +31,25 @@ set bank_master [[lindex $store_banks 0] getMaster]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
-# size the core
+# lay the frozen outline
 # The pipes stack north to south with a channel above each, the northern one
 # against the core's north edge, their east edges one buffer strip short of
 # the core's east edge. The top's own logic and the store banks fill a column
 # on the west, whose north end holds the update, APB and memory test logic
 # below their pins. A narrow strip along the south edge leaves room for the
-# last store bank, which is a little taller than a pipe.
-set site_width 0.054
-set row_height 0.270
-set pitch [expr {$pipe_height + $pipe_channel}]
-set core_height [expr {ceil((4 * $pitch + $south_strip) / $row_height) * $row_height}]
-set core_width [expr {ceil(($column_width + $pipe_width + $east_strip) / $site_width) * $site_width}]
+# last store bank, which is a little taller than a pipe. The outline was sized
+# so once and is frozen with the RTL.
+set core_width 213.624
+set core_height 385.020
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, %.2f times as tall as wide" $core_width $core_height [expr {$core_height / $core_width}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+
+# stop on a pipe that no longer fits the frozen column and stack
+set pitch [expr {$pipe_height + $pipe_channel}]
+if {4 * $pitch + $south_strip > $core_height + 0.001 || $column_width + $pipe_width + $east_strip > $core_width + 0.001} {
+    error "floorplan: the pipes do not fit the frozen core"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

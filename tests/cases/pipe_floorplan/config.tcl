@@ -14,9 +14,6 @@ set macros {fakeregfile_128x64}
 set sdc constraints/srr_pipe.func.sdc
 
 # floorplan
-set utilization 0.53
-set growth 0.15
-set aspect 1.6
 set core_margin 1.08
 set bank_channel 20.0
 set macro_halo 1.0
