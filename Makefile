@@ -42,7 +42,9 @@ views: $(foreach level,$(LEVELS),$(foreach macro,$($(level)_MACROS),$(VIEWS)/$(m
 
 # the top also reads the memories of its blocks and the blocks' own views
 umber_srr_VIEWS := $(VIEWS)/fakeregfile_128x64.lib $(VIEWS)/srr_pipe.lef \
-	$(VIEWS)/srr_pipe.slow.lib $(VIEWS)/srr_pipe.typical.lib $(VIEWS)/srr_pipe.fast.lib
+	$(VIEWS)/srr_pipe.slow.lib $(VIEWS)/srr_pipe.typical.lib $(VIEWS)/srr_pipe.fast.lib \
+	$(VIEWS)/srr_pipe.clock_cells.txt
+$(VIEWS)/srr_pipe.clock_cells.txt: $(VIEWS)/srr_pipe.lef ;
 
 $(VIEWS)/%.lib: $(LIB_DIR)/%.lib flow/common/strip_power.tcl
 	tclsh flow/common/strip_power.tcl $< $@
@@ -87,7 +89,7 @@ $(BUILD)/%/route.digest: $(BUILD)/%/groute.odb FORCE
 
 $(BUILD)/%/eco.digest: $(BUILD)/%/route.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
-		flow/$*/config.tcl flow/$*/eco.tcl)
+		flow/$*/config.tcl flow/$*/eco.tcl flow/common/clock_cells.tcl)
 
 $(BUILD)/%/final.digest: $(BUILD)/%/eco.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \

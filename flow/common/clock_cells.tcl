@@ -1,8 +1,9 @@
 # Clock cells
 
 # buffers and inverters of the clock networks below the given ports
-# The walk goes on through them and through the clock pin of each clock gate,
-# and stops at registers and memories.
+# The walk goes on through them, through the clock pin of each clock gate and
+# through combinational cells such as the bridge clock mux, and stops at
+# registers and memories. Gates and muxes are passed but not counted.
 proc clock_cells {ports} {
     set block [ord::get_db_block]
     set cells {}
@@ -26,7 +27,11 @@ proc clock_cells {ports} {
             set master [[$inst getMaster] getName]
             if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 lappend cells $inst
-            } elseif {!([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+            } elseif {[string match ICG* $master]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+            } elseif {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
                 continue
             }
             foreach output [$inst getITerms] {
@@ -44,6 +49,62 @@ proc clock_cell_centre {inst} {
     set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# clock cells of other levels that count in every square but never move
+# Each is {x y} in this level's coordinates. The top fills it with the pipes'
+# clock cells near their edges.
+set ::clock_fixed_points {}
+
+# clock cells of the level as {x y inst}, with the fixed points as {x y {}}
+proc clock_points {ports} {
+    set points {}
+    foreach inst [clock_cells $ports] {
+        lappend points [list {*}[clock_cell_centre $inst] $inst]
+    }
+    foreach point $::clock_fixed_points {
+        lappend points [list {*}$point {}]
+    }
+    return $points
+}
+
+# take a hardened block's clock cells near its edges as fixed points
+# A square across a block's edge holds the block's clock cells as well as
+# this level's, so those cells count in every square and this level's cells
+# give way. Their centres, in the block's coordinates, come from the block's
+# final layout.
+proc read_block_clock_cells {instances file square} {
+    set channel [open $file r]
+    set cells {}
+    foreach line [split [read $channel] \n] {
+        if {[llength $line] == 2} {
+            lappend cells $line
+        }
+    }
+    close $channel
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set ::clock_fixed_points {}
+    foreach inst $instances {
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lassign [list [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {$x1 / $dbu}] [expr {$y1 / $dbu}]] x0 y0 x1 y1
+        set orient [$inst getOrient]
+        foreach cell $cells {
+            lassign $cell x y
+            switch $orient {
+                R0 {set point [list [expr {$x0 + $x}] [expr {$y0 + $y}]]}
+                MX {set point [list [expr {$x0 + $x}] [expr {$y1 - $y}]]}
+                MY {set point [list [expr {$x1 - $x}] [expr {$y0 + $y}]]}
+                R180 {set point [list [expr {$x1 - $x}] [expr {$y1 - $y}]]}
+                default {error "clock cells: [$inst getName] in orientation $orient"}
+            }
+            lassign $point px py
+            if {$px < $x0 + $square || $px > $x1 - $square || $py < $y0 + $square || $py > $y1 - $square} {
+                lappend ::clock_fixed_points $point
+            }
+        }
+    }
+    puts "clock cells: [llength $::clock_fixed_points] clock cells of [llength $instances] blocks lie within $square um of their edges"
 }
 
 # the fullest square over a list of {x y inst}: count, west, south, members
@@ -138,10 +199,7 @@ proc spread_clock_cells {ports square limit} {
         }
     }
 
-    set points {}
-    foreach inst [clock_cells $ports] {
-        lappend points [list {*}[clock_cell_centre $inst] $inst]
-    }
+    set points [clock_points $ports]
     set moved 0
     while {1} {
         lassign [fullest_square $points $square] worst west south inside
@@ -164,6 +222,9 @@ proc spread_clock_cells {ports square limit} {
         foreach entry [lsort -real -decreasing -index 0 $order] {
             set point [lindex $entry 1]
             lassign $point x y inst
+            if {$inst eq ""} {
+                continue
+            }
             set others [lsearch -all -inline -not -exact $points $point]
             set away [expr {atan2($y - $middle_y, $x - $middle_x)}]
             foreach radius {1 2 3 4 5 6 7 8 10 12 14 16 20} {
@@ -213,25 +274,83 @@ proc spread_clock_cells {ports square limit} {
     return $moved
 }
 
-# spread and legalize until legalizing leaves no square over the limit
-proc place_clock_cells {ports square limit {rounds 5}} {
+# spread and legalize until legalizing leaves no square over the limit, then
+# fix the clock cells and gates
+# Legalizing after a spread can push a cell back into a crowded square, so
+# the count is taken again on the legal placement. Fixed, the cells stay
+# where they are through every later legalization, repair and ECO.
+proc place_clock_cells {ports square limit {rounds 8}} {
     for {set round 1} {$round <= $rounds} {incr round} {
         if {[spread_clock_cells $ports $square $limit] > 0} {
             detailed_placement
         }
         if {[report_clock_density $ports $square $limit] <= $limit} {
+            fix_clock_cells $ports
             return
         }
     }
-    puts "clock cells: squares over the limit remain after $rounds rounds"
+    error "clock cells: squares over the limit remain after $rounds rounds"
+}
+
+# unfix the clock cells before a repair that may resize them
+proc free_clock_cells {ports} {
+    foreach inst [clock_network_cells $ports] {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# fix the buffers, inverters, gates and muxes of the clock networks
+proc fix_clock_cells {ports} {
+    set cells [clock_network_cells $ports]
+    foreach inst $cells {
+        $inst setPlacementStatus FIRM
+    }
+    puts "clock cells: [llength $cells] clock cells fixed in place"
+}
+
+# every cell that the clock walk passes: buffers, inverters, gates and muxes
+proc clock_network_cells {ports} {
+    set block [ord::get_db_block]
+    set cells {}
+    set visited {}
+    set pending {}
+    foreach port $ports {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match ICG* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+            } elseif {[$master isBlock] || [$master isSequential]} {
+                continue
+            }
+            lappend cells $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
 }
 
 # report the fullest square and return its count
 proc report_clock_density {ports square limit} {
-    set points {}
-    foreach inst [clock_cells $ports] {
-        lappend points [list {*}[clock_cell_centre $inst] $inst]
-    }
+    set points [clock_points $ports]
     lassign [fullest_square $points $square] worst west south
     puts [format "clock cells: %d buffers and inverters, the fullest %g um square at (%.1f, %.1f) holds %d (limit %d)" \
         [llength $points] $square $west $south $worst $limit]

@@ -46,3 +46,14 @@ puts $channel [format "worst hold slack %.2f ps" [sta::time_sta_ui [sta::worst_s
 puts $channel "total negative setup slack [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
 puts $channel "router violations $violations"
 close $channel
+
+# count the clock cells once the last ECO has placed its cells
+source flow/common/clock_cells.tcl
+set density [report_clock_density $clock_pin $clock_square $clock_square_limit]
+set channel [open $build/reports/eco.summary.txt a]
+puts $channel "fullest $clock_square um square holds $density clock buffers and inverters"
+close $channel
+if {$density > $clock_square_limit} {
+    puts "eco: FAIL a $clock_square um square holds $density clock buffers and inverters"
+    exit 1
+}

@@ -38,4 +38,12 @@ if {[grt::have_detailed_routes]} {
 write_timing_model -corner $corner -library_name ${design}_$corner $views/$design.$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+    # list the clock cells for the top's count of clock cells per square
+    source flow/common/clock_cells.tcl
+    set channel [open $views/$design.clock_cells.txt w]
+    foreach inst [clock_cells $clock_pin] {
+        puts $channel [clock_cell_centre $inst]
+    }
+    close $channel
 }

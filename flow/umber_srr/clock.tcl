@@ -523,10 +523,11 @@ dict for {name buffers} $added {
 set_dont_touch [get_cells clock_*]
 detailed_placement
 
+# count the pipes' clock cells near their edges
+read_block_clock_cells $pipes $views/srr_pipe.clock_cells.txt $clock_square
+
 # spread the clock cells
-if {[spread_clock_cells {tclk pclk} $clock_square $clock_square_limit] > 0} {
-    detailed_placement
-}
+place_clock_cells {tclk pclk} $clock_square $clock_square_limit
 estimate_parasitics -placement
 clock_balance slow
 clock_balance fast
@@ -540,9 +541,7 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-if {[spread_clock_cells {tclk pclk} $clock_square $clock_square_limit] > 0} {
-    detailed_placement
-}
+place_clock_cells {tclk pclk} $clock_square $clock_square_limit
 check_placement
 
 # report every mode

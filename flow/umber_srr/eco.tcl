@@ -45,3 +45,21 @@ puts $channel "before:\n  [join $before "\n  "]"
 puts $channel [join [scene_summary] \n]
 puts $channel "router violations $violations"
 close $channel
+
+# count the clock cells once the last ECO has placed its cells
+source flow/common/clock_cells.tcl
+set pipes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "srr_pipe"} {
+        lappend pipes $inst
+    }
+}
+read_block_clock_cells $pipes $views/srr_pipe.clock_cells.txt $clock_square
+set density [report_clock_density {tclk pclk} $clock_square $clock_square_limit]
+set channel [open $build/reports/eco.summary.txt a]
+puts $channel "fullest $clock_square um square holds $density clock buffers and inverters"
+close $channel
+if {$density > $clock_square_limit} {
+    puts "eco: FAIL a $clock_square um square holds $density clock buffers and inverters"
+    exit 1
+}

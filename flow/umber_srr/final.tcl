@@ -26,6 +26,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/final.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final.electrical.txt
 report_clock_skew > $build/reports/final.skew.txt
+set pipes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "srr_pipe"} {
+        lappend pipes $inst
+    }
+}
+read_block_clock_cells $pipes $views/srr_pipe.clock_cells.txt $clock_square
 set channel [open $build/reports/final.summary.txt w]
 puts $channel [join [scene_summary] \n]
 puts $channel "fullest $clock_square um square holds [report_clock_density {tclk pclk} $clock_square $clock_square_limit] clock buffers and inverters"
