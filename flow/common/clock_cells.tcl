@@ -141,6 +141,9 @@ proc fullest_square {points square} {
 }
 
 # whether a cell at x y leaves every square round it within the limit
+# The squares tried include those whose west or south edge runs through the
+# cell itself. Without them the spreading can move one buffer along such a
+# square's edge without end.
 proc clock_spot_free {x y others square limit} {
     set near {}
     foreach point $others {
@@ -152,8 +155,8 @@ proc clock_spot_free {x y others square limit} {
     if {[llength $near] < $limit} {
         return 1
     }
-    set wests [list [expr {$x - $square}]]
-    set souths [list [expr {$y - $square}]]
+    set wests [list [expr {$x - $square}] $x]
+    set souths [list [expr {$y - $square}] $y]
     foreach point $near {
         lassign $point px py
         if {$px >= $x - $square && $px <= $x} {
@@ -180,10 +183,107 @@ proc clock_spot_free {x y others square limit} {
     return 1
 }
 
+# the rows and what occupies them, for moves to free sites
+# Each row is keyed by its bottom edge, with its extents and orientation, and
+# holds the x intervals of the cells and blocks placed across it.
+proc clock_rows {} {
+    set block [ord::get_db_block]
+    set ::clock_row_extents {}
+    set ::clock_row_used {}
+    set height 0
+    set base ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend ::clock_row_extents [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {$base eq "" || [$box yMin] < $base} {
+            set base [$box yMin]
+        }
+    }
+    set ::clock_row_height $height
+    set ::clock_row_base $base
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach y [clock_rows_across [$box yMin] [$box yMax]] {
+            dict lappend ::clock_row_used $y [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
+# bottom edges of the rows that a span from y0 to y1 crosses
+proc clock_rows_across {y0 y1} {
+    set first [expr {$::clock_row_base + int(floor(double($y0 - $::clock_row_base) / $::clock_row_height)) * $::clock_row_height}]
+    set rows {}
+    for {set y $first} {$y < $y1} {incr y $::clock_row_height} {
+        if {$y + $::clock_row_height > $y0} {
+            lappend rows $y
+        }
+    }
+    return $rows
+}
+
+# a free legal place for a cell centred near x y in microns, or nothing
+proc clock_free_site {inst x y} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set site [[$inst getMaster] getSite]
+    set site_width [$site getWidth]
+    set width [[$inst getMaster] getWidth]
+    set row_y [expr {$::clock_row_base + int(floor(($y * $dbu - $::clock_row_base) / $::clock_row_height)) * $::clock_row_height}]
+    if {![dict exists $::clock_row_extents $row_y]} {
+        return ""
+    }
+    foreach extent [dict get $::clock_row_extents $row_y] {
+        lassign $extent row_x0 row_x1 orient
+        set left [expr {$row_x0 + int(round(($x * $dbu - $width / 2.0 - $row_x0) / $site_width)) * $site_width}]
+        if {$left < $row_x0 || $left + $width > $row_x1} {
+            continue
+        }
+        set clear 1
+        if {[dict exists $::clock_row_used $row_y]} {
+            foreach span [dict get $::clock_row_used $row_y] {
+                lassign $span used_x0 used_x1
+                if {$left < $used_x1 && $left + $width > $used_x0} {
+                    set clear 0
+                    break
+                }
+            }
+        }
+        if {$clear} {
+            return [list $left $row_y $orient]
+        }
+    }
+    return ""
+}
+
+# move a cell to a free site and keep the rows' record
+proc clock_move {inst site} {
+    lassign $site left bottom orient
+    set box [$inst getBBox]
+    foreach y [clock_rows_across [$box yMin] [$box yMax]] {
+        set spans [dict get $::clock_row_used $y]
+        set index [lsearch -exact $spans [list [$box xMin] [$box xMax]]]
+        if {$index >= 0} {
+            dict set ::clock_row_used $y [lreplace $spans $index $index]
+        }
+    }
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    set box [$inst getBBox]
+    foreach y [clock_rows_across [$box yMin] [$box yMax]] {
+        dict lappend ::clock_row_used $y [list [$box xMin] [$box xMax]]
+    }
+}
+
 # move clock cells out of crowded squares
 # The cell of the fullest square that lies furthest from the crowd moves to
-# the nearest spot, away from it, where no square round it is over the limit.
-# The caller legalizes afterwards.
+# the nearest free site, away from it, where no square round it is over the
+# limit. Legalizing a cell dropped onto other cells could push it back into
+# the crowd, so only free sites are taken.
 proc spread_clock_cells {ports square limit} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -199,12 +299,16 @@ proc spread_clock_cells {ports square limit} {
         }
     }
 
+    clock_rows
     set points [clock_points $ports]
     set moved 0
     while {1} {
         lassign [fullest_square $points $square] worst west south inside
         if {$worst <= $limit} {
             break
+        }
+        if {$moved > 2 * [llength $points]} {
+            error "clock cells: spreading made $moved moves without clearing ($west, $south)"
         }
 
         # try the members furthest from the crowd's middle first
@@ -227,7 +331,7 @@ proc spread_clock_cells {ports square limit} {
             }
             set others [lsearch -all -inline -not -exact $points $point]
             set away [expr {atan2($y - $middle_y, $x - $middle_x)}]
-            foreach radius {1 2 3 4 5 6 7 8 10 12 14 16 20} {
+            foreach radius {0.5 1 1.5 2 2.5 3 4 5 6 7 8 9 10 12 14 16 18 20} {
                 foreach turn {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8} {
                     set angle [expr {$away + $turn * acos(-1) / 8}]
                     set spot_x [expr {$x + $radius * cos($angle)}]
@@ -243,8 +347,21 @@ proc spread_clock_cells {ports square limit} {
                             set blocked 1
                         }
                     }
-                    if {!$blocked && [clock_spot_free $spot_x $spot_y $others $square $limit]} {
-                        set found [list $point $spot_x $spot_y $others]
+                    if {$blocked || ![clock_spot_free $spot_x $spot_y $others $square $limit]} {
+                        continue
+                    }
+                    set site [clock_free_site $inst $spot_x $spot_y]
+                    if {$site eq ""} {
+                        continue
+                    }
+
+                    # count again at the site's own centre
+                    lassign $site left bottom
+                    set master [$inst getMaster]
+                    set site_x [expr {($left + [$master getWidth] / 2.0) / $dbu}]
+                    set site_y [expr {($bottom + [$master getHeight] / 2.0) / $dbu}]
+                    if {[clock_spot_free $site_x $site_y $others $square $limit]} {
+                        set found [list $point $site $others]
                         break
                     }
                 }
@@ -261,13 +378,11 @@ proc spread_clock_cells {ports square limit} {
             break
         }
 
-        # move the cell by its centre
-        lassign $found point spot_x spot_y others
+        # move the cell to its site
+        lassign $found point site others
         set inst [lindex $point 2]
-        set box [$inst getBBox]
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {round($spot_x * $dbu - [$box getDX] / 2.0)}] [expr {round($spot_y * $dbu - [$box getDY] / 2.0)}]
-        set points [concat $others [list [list $spot_x $spot_y $inst]]]
+        clock_move $inst $site
+        set points [concat $others [list [list {*}[clock_cell_centre $inst] $inst]]]
         incr moved
     }
     puts "clock cells: $moved moved out of crowded squares"

@@ -5,49 +5,6 @@ source flow/common/setup.tcl
 source flow/common/clock_cells.tcl
 source flow/umber_srr/modes.tcl
 
-# whether a clock cell at x y leaves every square round it within the limit
-# This replaces the common procedure for the top, which tries no square
-# whose west or south edge runs through the cell itself. The spreading then
-# moved one tree buffer along such a square's edge without end.
-proc clock_spot_free {x y others square limit} {
-    set near {}
-    foreach point $others {
-        lassign $point px py
-        if {abs($px - $x) <= $square && abs($py - $y) <= $square} {
-            lappend near $point
-        }
-    }
-    if {[llength $near] < $limit} {
-        return 1
-    }
-    set wests [list [expr {$x - $square}] $x]
-    set souths [list [expr {$y - $square}] $y]
-    foreach point $near {
-        lassign $point px py
-        if {$px >= $x - $square && $px <= $x} {
-            lappend wests $px
-        }
-        if {$py >= $y - $square && $py <= $y} {
-            lappend souths $py
-        }
-    }
-    foreach west $wests {
-        foreach south $souths {
-            set inside 0
-            foreach point $near {
-                lassign $point px py
-                if {$px >= $west && $px <= $west + $square && $py >= $south && $py <= $south + $square} {
-                    incr inside
-                }
-            }
-            if {$inside >= $limit} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
-
 read_db $build/place.odb
 read_timing
 set_routing_layers -signal $signal_layers -clock $clock_layers
