@@ -30,6 +30,7 @@ set pin_layers {horizontal M4 vertical M5}
 set supply_pin_layer M6
 set strap_pitch 5.4
 set bank_strap_pitch 2.16
+set channel_strap_distance 2.3
 
 # routing
 set signal_layers M2-M6
@@ -59,8 +60,10 @@ set groute_setup_floor -20
 set groute_hold_floor -5
 
 # ECO on the routed database
+# Sign-off read FF hold 3 ps worse than the flow's extraction, and flat
+# timing reads a block's hold a few ps worse again, so the ECO keeps 10 ps.
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # fill
 # Plain fillers alone, of each flavour in use, since decap cells added after
