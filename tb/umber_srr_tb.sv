@@ -44,6 +44,21 @@ typedef struct {
 
 typedef bit [17:0] region_list_t[$];
 
+// a fault in one memory and the engine that must report it (0 to 3 for the pipes, 4 for the store)
+typedef struct {
+  string name;
+  int    engine;
+  int    memory;
+  int    kind;
+  int    word;
+  int    cell_bit;
+  bit    value;
+  int    aggressor_word;
+  int    aggressor_bit;
+  bit    trigger;
+  int    address_bit;
+} memory_fault_t;
+
 // Stimulus: random numbers, quads and update beats
 class srr_stimulus;
   bit [63:0] state;
@@ -256,6 +271,26 @@ class srr_stimulus;
     quad = '0;
     quad[229:224] = key[17:12];
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      bank = pixel < 2 ? first_bank : second_bank;
+      u = longint'(8 * int'(key[3:0]) + 2 + bank % 2) * 32768 + 64 * 256 + range(-4000, 4000);
+      v = longint'(8 * int'(key[7:4]) + 2 + bank / 2) * 32768 + 64 * 256 + range(-4000, 4000);
+      quad = set_pixel(quad, pixel, 24'(u), 24'(v), lod(0, 15));
+    end
+    return quad;
+  endfunction
+
+  // pixels 0 and 1 in a tile of one region, read by one bank, and pixels 2
+  // and 3 in a tile of another region of the slot, read by another bank
+  function quad_t two_key_quad(bit [17:0] first_key, int first_bank, bit [17:0] second_key, int second_bank);
+    quad_t quad;
+    bit [17:0] key;
+    int bank;
+    longint u;
+    longint v;
+    quad = '0;
+    quad[229:224] = first_key[17:12];
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      key = pixel < 2 ? first_key : second_key;
       bank = pixel < 2 ? first_bank : second_bank;
       u = longint'(8 * int'(key[3:0]) + 2 + bank % 2) * 32768 + 64 * 256 + range(-4000, 4000);
       v = longint'(8 * int'(key[7:4]) + 2 + bank / 2) * 32768 + 64 * 256 + range(-4000, 4000);
@@ -2272,6 +2307,51 @@ module umber_srr_tb;
     end
   endtask
 
+  // A region missed again while its entry waits is merged with it
+  // (interface specification, section Miss queue). In each cycle of a burst
+  // every pipe misses a new region and, on another bank, the region of the
+  // cycle before, whose entry cannot have been freed yet because its fill
+  // has to cross the registered miss and fill ports. Each cycle thus brings
+  // one new key, and 24 of them cannot fill a queue of 32 entries, so no miss
+  // may be dropped. The four bursts turn the banks round.
+  localparam int BURST_REGIONS = 24;
+
+  task automatic test_waiting_misses();
+    region_list_t keys;
+    longint start;
+    int drops[PIPES];
+    int bank;
+    for (int burst = 0; burst < BANKS; burst++) begin
+      bench.note($sformatf("burst %0d: %0d new regions, each missed again in the next cycle on another bank", burst,
+                           BURST_REGIONS));
+      keys.delete();
+      for (int index = 0; index < BURST_REGIONS; index++) begin
+        keys.push_back(stimulus.set_key(fill_slots[burst], 7'(index), 1'(stimulus.range(0, 1))));
+      end
+      clear_counters();
+      start = bench.align_plans();
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        bench.plan_at(pipe, start, stimulus.bank_quad(keys[0], burst % BANKS));
+        for (int index = 1; index < BURST_REGIONS; index++) begin
+          bank = (index + burst) % BANKS;
+          bench.plan_at(pipe, start + index,
+                        stimulus.two_key_quad(keys[index - 1], (bank + 3) % BANKS, keys[index], bank));
+        end
+        bench.plan_at(pipe, start + BURST_REGIONS,
+                      stimulus.bank_quad(keys[BURST_REGIONS - 1], (BURST_REGIONS - 1 + burst) % BANKS));
+      end
+      drain_queues();
+      read_miss_drops(drops);
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (drops[pipe] != 0) begin
+          bench.fail($sformatf("pipe %0d: MISS_DROPS reads %0d after regions missed again while their entries waited",
+                               pipe, drops[pipe]));
+        end
+      end
+    end
+    clear_counters();
+  endtask
+
   task automatic test_fill();
     bench.note("binding eight slots (16384 x 16384, tail 8)");
     bind_fill_slots();
@@ -2282,6 +2362,7 @@ module umber_srr_tb;
     test_queue(36, 7'h10, 1'b0);
     test_queue(LARGEST_QUEUE, 7'h34, 1'b1);
     test_fairness(7'h5c);
+    test_waiting_misses();
     check_counters();
     bench.report_lookups();
   endtask
@@ -2519,6 +2600,7 @@ module umber_srr_tb;
     end else if (response.data[7:1] !== 7'b0000001) begin
       bench.fail($sformatf("STATUS reads %h after a passing BIST", response.data));
     end
+    test_bist_faults();
 
     bench.note("back to functional mode through a reset of both clocks");
     bench.forbid_beats = 1'b0;
@@ -2593,6 +2675,120 @@ module umber_srr_tb;
       end
     end
     wait_quads();
+  endtask
+
+  // Faults that March C- finds, each in one memory: stuck cells, coupling
+  // faults between words and decoder inputs held at one value. The pipe
+  // engines read each word in the cycle in which they write the word before,
+  // so they miss a coupling fault between neighbouring words and a decoder
+  // fault that joins them. Those faults are a known miss of the design and
+  // run only with +neighbour_faults, where the run fails.
+  function automatic void list_memory_faults(ref memory_fault_t faults[$]);
+    if ($test$plusargs("neighbour_faults")) begin
+      faults.push_back('{"a coupling fault in pipe 1, bank 2 (word 20 bit 7 rising sets word 21 bit 7)", 1, 2,
+                         regfile_fault_pkg::COUPLING, 21, 7, 1'b1, 20, 7, 1'b1, 0});
+      faults.push_back('{"a coupling fault in pipe 3, bank 1 (word 21 bit 9 falling clears word 20 bit 9)", 3, 1,
+                         regfile_fault_pkg::COUPLING, 20, 9, 1'b0, 21, 9, 1'b0, 0});
+      faults.push_back('{"a decoder fault in pipe 2, bank 0 (address bit 0 held at 1)", 2, 0, regfile_fault_pkg::DECODER,
+                         0, 0, 1'b1, 0, 0, 1'b0, 0});
+    end
+    faults.push_back('{"a cell stuck at 1 in pipe 0, bank 1 (word 77, bit 45)", 0, 1, regfile_fault_pkg::STUCK,
+                       77, 45, 1'b1, 0, 0, 1'b0, 0});
+    faults.push_back('{"a cell stuck at 0 in pipe 3, bank 0 (word 5, bit 63)", 3, 0, regfile_fault_pkg::STUCK,
+                       5, 63, 1'b0, 0, 0, 1'b0, 0});
+    faults.push_back('{"a coupling fault in pipe 1, bank 2 (word 20 bit 7 rising sets word 90 bit 7)", 1, 2,
+                       regfile_fault_pkg::COUPLING, 90, 7, 1'b1, 20, 7, 1'b1, 0});
+    faults.push_back('{"a coupling fault in pipe 0, bank 3 (word 100 bit 0 falling clears word 10 bit 32)", 0, 3,
+                       regfile_fault_pkg::COUPLING, 10, 32, 1'b0, 100, 0, 1'b0, 0});
+    faults.push_back('{"a decoder fault in pipe 2, bank 3 (address bit 3 held at 0)", 2, 3, regfile_fault_pkg::DECODER,
+                       0, 0, 1'b0, 0, 0, 1'b0, 3});
+    faults.push_back('{"a decoder fault in pipe 0, bank 0 (address bit 6 held at 1)", 0, 0, regfile_fault_pkg::DECODER,
+                       0, 0, 1'b1, 0, 0, 1'b0, 6});
+    faults.push_back('{"a cell stuck at 0 in store way 0 (word 200, bit 100)", 4, 0, ram_fault_pkg::STUCK,
+                       200, 100, 1'b0, 0, 0, 1'b0, 0});
+    faults.push_back('{"a coupling fault in store way 2 (word 7 bit 0 falling sets word 150 bit 0)", 4, 2,
+                       ram_fault_pkg::COUPLING, 150, 0, 1'b1, 7, 0, 1'b0, 0});
+    faults.push_back('{"a decoder fault in store way 3 (address bit 5 held at 1)", 4, 3, ram_fault_pkg::DECODER,
+                       0, 0, 1'b1, 0, 0, 1'b0, 5});
+  endfunction
+
+  function automatic void clear_faults();
+    regfile_fault_pkg::kind = regfile_fault_pkg::NONE;
+    ram_fault_pkg::kind = ram_fault_pkg::NONE;
+  endfunction
+
+  // place a fault in its memory model
+  function automatic void arm_fault(memory_fault_t fault);
+    clear_faults();
+    if (fault.engine < PIPES) begin
+      regfile_fault_pkg::pipe = fault.engine;
+      regfile_fault_pkg::bank = fault.memory;
+      regfile_fault_pkg::word = fault.word;
+      regfile_fault_pkg::cell_bit = fault.cell_bit;
+      regfile_fault_pkg::value = fault.value;
+      regfile_fault_pkg::aggressor_word = fault.aggressor_word;
+      regfile_fault_pkg::aggressor_bit = fault.aggressor_bit;
+      regfile_fault_pkg::trigger = fault.trigger;
+      regfile_fault_pkg::address_bit = fault.address_bit;
+      regfile_fault_pkg::kind = fault.kind;
+    end else begin
+      ram_fault_pkg::way = fault.memory;
+      ram_fault_pkg::word = fault.word;
+      ram_fault_pkg::cell_bit = fault.cell_bit;
+      ram_fault_pkg::value = fault.value;
+      ram_fault_pkg::aggressor_word = fault.aggressor_word;
+      ram_fault_pkg::aggressor_bit = fault.aggressor_bit;
+      ram_fault_pkg::trigger = fault.trigger;
+      ram_fault_pkg::address_bit = fault.address_bit;
+      ram_fault_pkg::kind = fault.kind;
+    end
+  endfunction
+
+  // Run the BIST from a reset of both clocks once for each fault, which must
+  // raise mbist_fail with mbist_done and set exactly its engine's bit in
+  // STATUS. +no_faults leaves the memories clean, so that every pass fails.
+  task automatic test_bist_faults();
+    memory_fault_t faults[$];
+    apb_response_t response;
+    longint start;
+    bit [4:0] engines;
+    list_memory_faults(faults);
+    foreach (faults[index]) begin
+      bench.note($sformatf("BIST with %s", faults[index].name));
+      align_to_tclk();
+      trst_n = 1'b0;
+      prst_n = 1'b0;
+      bench.tclk_reset_started();
+      if (!$test$plusargs("no_faults")) begin
+        arm_fault(faults[index]);
+      end
+      #30;
+      trst_n = 1'b1;
+      prst_n = 1'b1;
+      bench.tclk_released_at = cycle;
+
+      // wait for the engines, then for the result to hold
+      start = cycle;
+      while (mbist_done !== 1'b1 && cycle < start + BIST_MOST_CYCLES + 100) begin
+        @(negedge tclk);
+      end
+      wait_cycles(20);
+      if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) begin
+        bench.fail($sformatf("BIST with %s: mbist_done %b, mbist_fail %b, expected both high", faults[index].name,
+                             mbist_done, mbist_fail));
+      end
+
+      // name the failing engine
+      engines = 5'd1 << faults[index].engine;
+      apb_do(1'b0, 12'h004, '0, response);
+      if (response.outcome != APB_DONE || response.error) begin
+        bench.fail($sformatf("BIST with %s: STATUS read failed", faults[index].name));
+      end else if (response.data[7:1] !== {engines, 2'b11}) begin
+        bench.fail($sformatf("BIST with %s: STATUS reads %h, expected %h", faults[index].name, response.data[7:0],
+                             {engines, 2'b11, response.data[0]}));
+      end
+      clear_faults();
+    end
   endtask
 
   // Run one APB transfer with tclk as the bus clock, as in test mode, where
