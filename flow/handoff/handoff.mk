@@ -1,0 +1,106 @@
+# Hand-off views of both levels
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SCRATCH := $(BUILD)/scratch/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift bist
+HANDOFF_CHECKS := $(HANDOFF)/checks
+
+# The views and their checks run on four threads. The setting stays private,
+# so that the layout stages that they depend on keep their own.
+HANDOFF_THREADS := 4
+$(HANDOFF)/% handoff-timing-%: private THREADS := $(HANDOFF_THREADS)
+handoff-cases: private THREADS := $(HANDOFF_THREADS)
+HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT)
+
+# mode and corner of a constraints file, from its stem
+handoff_mode = $(basename $*)
+handoff_corner = $(patsubst .%,%,$(suffix $*))
+
+.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-%
+
+handoff: handoff-views handoff-checks
+
+handoff-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+# run one session of the router into a log, printing its own lines
+define handoff_session
+	@mkdir -p $(HANDOFF)/logs
+	$(2) $(HANDOFF_RUN) -log $(HANDOFF)/logs/$(1).log $(3) > /dev/null \
+		|| { grep '^handoff' $(HANDOFF)/logs/$(1).log; exit 1; }
+	@grep '^handoff' $(HANDOFF)/logs/$(1).log
+endef
+
+# views of one level
+# The top's views read the pipe's hand-off timing views, which carry power.
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/handoff/layout.tcl flow/$(1)/config.tcl
+	@echo "hand-off abstract, netlists and parasitics: $(1)"
+	@mkdir -p $$(@D)
+	$$(call handoff_session,$(1).layout,HANDOFF_DESIGN=$(1) HANDOFF_FOLDER=$(HANDOFF)/$(1),flow/handoff/layout.tcl)
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/$(1).lef ;
+
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/timing.tcl $(FLOW_COMMON) \
+		$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+		$(foreach macro,$($(1)_MACROS),$(VIEWS)/$(macro).lib) \
+		$(foreach block,$($(1)_BLACKBOXES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block).$(corner).lib))
+	@echo "hand-off constraints$$(if $$(filter func.%,$$*), and timing view): $(1) $$*"
+	$$(call handoff_session,$(1).$$*,HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$(handoff_mode) FLOW_CORNER=$$(handoff_corner),flow/handoff/timing.tcl)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib): $(HANDOFF)/$(1)/$(1).%.lib: $(HANDOFF)/$(1)/$(1).func.%.sdc ;
+
+$(HANDOFF)/$(1)/MANIFEST.txt: flow/handoff/manifest.tcl $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib) \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc))
+	tclsh flow/handoff/manifest.tcl $(1) $(HANDOFF)/$(1) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# checks of the views
+handoff-checks: $(foreach level,$(LEVELS),handoff-pins-$(level)) $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner))
+
+# abstract pins against netlist ports
+handoff-pins-%: $(HANDOFF)/%/MANIFEST.txt
+	@echo "abstract pins against netlist ports: $*"
+	@tclsh flow/handoff/check_pins.tcl $* $(HANDOFF)/$*/$*.lef $(HANDOFF)/$*/$*.v $(HANDOFF)/$*/$*.pg.v
+
+# slack at the pipe pins, flat against the pipe's view
+# $(1) corner, $(2) path and name of the tables, $(3) the pipe's view
+define handoff_compare
+	@mkdir -p $(dir $(2))
+	@for style in flat block; do \
+		HANDOFF_COMPARE=$$style FLOW_CORNER=$(1) HANDOFF_PIPE_VIEW=$(3) HANDOFF_TABLE=$(2).$$style.txt \
+			$(HANDOFF_RUN) -log $(2).$$style.log flow/handoff/compare.tcl > /dev/null \
+			|| { grep '^handoff' $(2).$$style.log; exit 1; }; \
+		grep '^handoff' $(2).$$style.log; \
+	done
+endef
+
+handoff-timing-%: handoff-views
+	@echo "pipe view against flat timing: $*"
+	$(call handoff_compare,$*,$(HANDOFF_CHECKS)/pipe_pins.$*,$(HANDOFF)/srr_pipe/srr_pipe.$*.lib)
+	@tclsh flow/handoff/check_timing.tcl $* $(HANDOFF_CHECKS)/pipe_pins.$*.flat.txt $(HANDOFF_CHECKS)/pipe_pins.$*.block.txt
+
+# the same checks on faulty views, which must fail
+HANDOFF_CASES := $(HANDOFF_SCRATCH)/cases
+handoff-cases: handoff-views
+	@mkdir -p $(HANDOFF_CASES)
+	@tclsh tests/cases/handoff/fault.tcl pin_renamed $(HANDOFF)/srr_pipe/srr_pipe.lef $(HANDOFF_CASES)/srr_pipe.lef
+	@if tclsh flow/handoff/check_pins.tcl srr_pipe $(HANDOFF_CASES)/srr_pipe.lef \
+		$(HANDOFF)/srr_pipe/srr_pipe.v $(HANDOFF)/srr_pipe/srr_pipe.pg.v; then \
+		echo "the pin check passed a renamed pin"; exit 1; \
+	else \
+		echo "the pin check failed the renamed pin, as it must"; \
+	fi
+	@tclsh tests/cases/handoff/fault.tcl late_clock $(HANDOFF)/srr_pipe/srr_pipe.slow.lib $(HANDOFF_CASES)/srr_pipe.slow.lib
+	$(call handoff_compare,slow,$(HANDOFF_CASES)/late_clock,$(HANDOFF_CASES)/srr_pipe.slow.lib)
+	@if tclsh flow/handoff/check_timing.tcl slow $(HANDOFF_CASES)/late_clock.flat.txt $(HANDOFF_CASES)/late_clock.block.txt; then \
+		echo "the view check passed a late view"; exit 1; \
+	else \
+		echo "the view check failed the late view, as it must"; \
+	fi
