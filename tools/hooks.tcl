@@ -7,3 +7,8 @@
 proc tool_clock_tree_options {skew_limit} {
     return [list -max_skew $skew_limit]
 }
+
+# aim the tree builder at a slew on the clock pins, in ps
+proc tool_clock_tree_slew {slew} {
+    return [list -max_slew $slew]
+}
