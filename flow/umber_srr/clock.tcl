@@ -269,9 +269,11 @@ detailed_placement
 # The bound on skew keeps the tree builder from spending skew on slack. It
 # is the pipe's 30 ps.
 set tree_options {}
+set register_tree_options {}
 if {[info exists ::env(TOOL_HOOKS)]} {
     source $::env(TOOL_HOOKS)
     set tree_options [tool_clock_tree_options 30]
+    set register_tree_options [tool_clock_tree_slew $register_tree_slew]
 }
 
 # build the trees behind the clock gates and the bridge clock mux
@@ -282,12 +284,16 @@ clock_tree_synthesis -clk_nets $gate_nets -root_buf $clock_root_buffer -buf_list
 
 # build the register tree
 # The leaves gather up to 64 sinks within 40 um, since the slot gates stand
-# close together and smaller clusters crowd their squares with buffers.
+# close together and smaller clusters crowd their squares with buffers. The
+# tree's sinks include clock gates in the channels, and a net that joins
+# gates in two channels runs round a pipe. Estimated at 62 ps, two such nets
+# routed at 108 and 105 ps against the 100 ps clock-path limit, so the tree
+# aims at 50 ps, which splits them.
 proc build_register_tree {} {
     upvar #0 clock_root_buffer root clock_buffers buffers clock_cluster_size size \
-        clock_cluster_diameter diameter tree_options options
+        clock_cluster_diameter diameter tree_options options register_tree_options slew_options
     clock_tree_synthesis -clk_nets tclk_registers -root_buf $root -buf_list $buffers \
-        -sink_clustering_size $size -sink_clustering_max_diameter $diameter {*}$options
+        -sink_clustering_size $size -sink_clustering_max_diameter $diameter {*}$options {*}$slew_options
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }

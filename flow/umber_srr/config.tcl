@@ -54,6 +54,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_cluster_size 64
 set clock_cluster_diameter 40
+set register_tree_slew 50
 set clock_balance_limit 20
 set clock_delay_step 35.0
 set clock_gate_fanout 32
