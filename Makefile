@@ -173,11 +173,19 @@ check-vt-share-%: $(BUILD)/%/final.odb
 	$(call layout_check,vt_share,$*)
 own-checks-srr_pipe: check-clock-density-srr_pipe check-utilization-srr_pipe check-vt-share-srr_pipe
 
+# the top's clock cells, counted on the flat layout with each pipe's cells
+# placed through its instance
+CLOCK_DENSITY_TOP = CHECK_DEF=$(BUILD)/umber_srr/final.def CHECK_CLOCKS="tclk pclk" \
+	CHECK_LEFS="$(call check_lefs,umber_srr)" CHECK_PIPE_DEF=$(BUILD)/srr_pipe/final.def \
+	CHECK_PIPE_LEFS="$(call check_lefs,srr_pipe)" openroad -exit -no_init -threads 2 scripts/check_clock_density.tcl
+check-clock-density-umber_srr: $(BUILD)/umber_srr/final.odb $(BUILD)/srr_pipe/final.odb
+	$(call own_check,clock density,clock_density,$(CLOCK_DENSITY_TOP))
+
 # the same checks on layouts that break them, which must fail
 OWN_CHECK_CASES := clock_density:tests/cases/clock_density/crowded.def \
 	utilization:tests/cases/utilization/sparse.def \
 	vt_share:tests/cases/vt_share/slvt.def
-own-checks-case:
+own-checks-case: clock-density-case
 	@mkdir -p $(BUILD)/cases
 	@for case in $(OWN_CHECK_CASES); do \
 		check=$${case%%:*}; def=$${case#*:}; log=$(BUILD)/cases/check_$$check.log; \
@@ -261,6 +269,12 @@ netlist-reset-%-case: $(NETLIST_CASES)/srr_pipe.reset.v
 netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
 	@$(call netlist_check,bist,$*,$($*_NETLISTS),$(filter-out models/fakeram_256x128.v,$($*_MEMORY_MODELS)) $<,$(NETLIST_CASES)/$*/bist,fail)
 
+# the memory test's known miss: faults between neighbouring words of a pipe
+# bank, which the pipe engines do not find
+.PHONY: bist-miss
+bist-miss:
+	@NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" scripts/bist_miss.sh $(BUILD)/bist_miss
+
 # own checks of the top's layout
 # Flat timing and skew read the sign-off outputs of both levels: the top's
 # run of slack and electrical, and the pipe's whole run.
@@ -268,17 +282,18 @@ FLAT_TOP ?= $(BUILD)/signoff/top.slack
 FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
 FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
 TOP_CHECKS := $(BUILD)/umber_srr/checks
-.PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps
+.PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
+	clock-density-case clock-slew clock-slew-case
 
 # run one check into a log, printing its lines; $(4) = fail makes a pass an error
 define own_check
 	@mkdir -p $(TOP_CHECKS)
 	@echo "$(1): $(2)"
 	@if $(3) > $(TOP_CHECKS)/$(2).log 2>&1; then \
-		grep -E '^(check_channels|flat):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" = fail ]; then echo "$(1) passed a bad input"; exit 1; fi; \
 	else \
-		grep -E '^(check_channels|flat):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" != fail ]; then exit 1; fi; \
 		echo "$(1) failed the bad input, as it must"; \
 	fi
@@ -304,6 +319,28 @@ hier-skew:
 hier-skew-case:
 	$(call own_check,skew across the hierarchy,hier_skew.case,FLAT_CORNER=SS FLAT_EXTRA_SDC=tests/cases/hier_skew/late_branch.sdc $(FLAT_RUN) scripts/hier_skew.tcl,fail)
 
+# the density check on layouts that only a count across the pipe edges and
+# through the bridge clock mux catches, which must fail
+clock-density-case:
+	$(call own_check,clock density,clock_density.straddle,CHECK_DEF=tests/cases/clock_density/straddle.def CHECK_LEFS=tests/cases/clock_density/edge_pipe.lef CHECK_PIPE_DEF=tests/cases/clock_density/edge_pipe.def openroad -exit -no_init scripts/check_clock_density.tcl,fail)
+	$(call own_check,clock density,clock_density.behind_mux,CHECK_DEF=tests/cases/clock_density/behind_mux.def CHECK_CLOCKS="tclk pclk" openroad -exit -no_init scripts/check_clock_density.tcl,fail)
+	@for log in $(TOP_CHECKS)/clock_density.straddle.log $(TOP_CHECKS)/clock_density.behind_mux.log; do \
+		grep -q 'FAIL .* squares hold more than' $$log || { echo "clock density failed $$log for another reason"; exit 1; }; \
+	done
+
+# clock-path slews of the flat top and of the pipe alone, one session for
+# each level, corner and mode
+CLOCK_SLEW_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 2 scripts/check_clock_slew.tcl
+CLOCK_SLEW_RUNS := $(foreach level,umber_srr srr_pipe,$(foreach corner,SS FF,$(foreach mode,func shift bist,clock-slew.$(level).$(corner).$(mode))))
+clock-slew: $(CLOCK_SLEW_RUNS)
+clock-slew.%:
+	$(call own_check,clock-path slew,clock_slew.$*,SLEW_LEVEL=$(word 1,$(subst ., ,$*)) FLAT_CORNER=$(word 2,$(subst ., ,$*)) SLEW_MODE=$(word 3,$(subst ., ,$*)) $(CLOCK_SLEW_RUN))
+
+clock-slew-case:
+	$(call own_check,clock-path slew,clock_slew.case,SLEW_LEVEL=umber_srr FLAT_CORNER=FF SLEW_MODE=func FLAT_EXTRA_SDC=tests/cases/clock_slew/tight_clock_path.sdc $(CLOCK_SLEW_RUN),fail)
+	@grep -q 'FAIL .* over the clock-path max transition' $(TOP_CHECKS)/clock_slew.case.log \
+		|| { echo "clock-path slew failed the bad input for another reason"; exit 1; }
+
 # supply bumps of the top for sign-off, written from the grid's M9 straps
 bumps: $(BUILD)/umber_srr/floorplan.odb
 	BUMPS_DEF=$(BUILD)/umber_srr/floorplan.def BUMPS_PIPE_LEF=$(VIEWS)/srr_pipe.lef BUMPS_TOML=signoff/umber_srr.bumps.toml \
@@ -312,17 +349,29 @@ bumps: $(BUILD)/umber_srr/floorplan.odb
 	@grep '^bumps' $(BUILD)/umber_srr/bumps.log
 
 # layout picture of the top for the README and the run records
+runs/srr_pipe.png: $(BUILD)/srr_pipe/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/srr_pipe/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(PLATFORM)/lef/fakeregfile_128x64.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(BUILD)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
+
 runs/umber_srr.png: $(BUILD)/umber_srr/final.odb scripts/picture.tcl
 	PICTURE_DEF=$(BUILD)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(VIEWS)/srr_pipe.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(BUILD)/umber_srr/picture.log scripts/picture.tcl > /dev/null
 
-# IR drop map of the top from a sign-off run with the ir check, at the
-# typical supply, red at the specification's 1.9% share of the top
-IR_RUN ?= $(BUILD)/signoff/umber_srr
-IR_MAP ?= runs/umber_srr-ir.png
-IR_LIMIT ?= 1.9
+# IR drop maps of a level from a sign-off run with the ir check, at 1.25
+# times the run's power, on a fixed scale a level so that maps of two runs
+# compare
+IR_LEVEL ?= umber_srr
+IR_RUN ?= $(BUILD)/signoff/$(IR_LEVEL).full
+IR_MAP ?= runs/$(IR_LEVEL)-ir.png
+IR_LABEL ?=
+srr_pipe_IR := --scale-mv 5 --limit-pct 0.5 --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+umber_srr_IR := --scale-mv 20 --limit-pct 1.9 --pipe-def $(BUILD)/srr_pipe/final.def \
+	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(VIEWS)/srr_pipe.lef
 .PHONY: ir-map
 ir-map:
-	python3 scripts/ir_map.py --vdd $(IR_RUN)/ir/VDD.voltage.csv --vss $(IR_RUN)/ir/VSS.voltage.csv \
-		--supply 0.7 --limit $(IR_LIMIT) --out $(IR_MAP)
+	python3 scripts/ir_map.py $(IR_RUN) $($(IR_LEVEL)_IR) --def $(BUILD)/$(IR_LEVEL)/final.def \
+		--label "$(IR_LABEL)" --out $(IR_MAP)
+
+include flow/handoff/handoff.mk
