@@ -142,7 +142,9 @@ edge starts to eat the setup margin. The tree's buffers stay well inside the
 limit at SS: a ``BUFx12f`` reaches 100 ps only at about 75 fF and a
 ``BUFx4`` at about 25 fF. A script of the project reads the transition at
 every pin of the clock trees of the final layouts, at each corner and mode,
-and ``make signoff`` fails where one is over.
+and ``make signoff`` fails where one is over. The top's register tree takes
+the clock gates in the channels as sinks and aims at 50 ps, so that no net
+of it joins gates in two channels with a wire round a pipe.
 
 
 Port budgets
@@ -270,7 +272,10 @@ Power grid
 ----------
 
 The pipe has M1 and M2 rails, vertical M5 and horizontal M6 straps, and M5
-straps over the M4 supply pins of each bank. Its supply pins are on M6.
+straps over the M4 supply pins of each bank. Its supply pins are on M6. The
+core's M5 straps stand 2.3 um from the pins of the two inner banks, and one
+more strap pair stands at that distance from the pins of each outer bank,
+so that no row in a bank channel is fed along its rails alone.
 
 The top has vertical M7, horizontal M8 and vertical M9 straps, and M7 lands
 on the M6 pins of the pipes. Supply comes from one array of bumps at a 50 um

@@ -40,7 +40,7 @@ step ir-map-umber_srr make ir-map IR_LEVEL=umber_srr IR_RUN=build/signoff/umber_
 # timing and clock slew across the hierarchy, from both runs' parasitics
 step flat-timing make flat-timing flat-timing-case FLAT_TOP=build/signoff/umber_srr.full
 step hierarchy-skew make hier-skew hier-skew-case FLAT_TOP=build/signoff/umber_srr.full
-step clock-slew make clock-slew clock-slew-case FLAT_TOP=build/signoff/umber_srr.full
+step clock-slew make -j3 clock-slew clock-slew-case FLAT_TOP=build/signoff/umber_srr.full
 
 # layout pictures of both levels
 step pictures make runs/srr_pipe.png runs/umber_srr.png
