@@ -23,3 +23,5 @@ umber_srr,06-skew,final,0.0358,0.0,0.0086,0,0,,391886b-dirty
 umber_srr,06-skew,signoff-slack,0.0371,0.0,0.0125,,,,391886b-dirty
 umber_srr,07-signoff,signoff,0.0371,0.0,0.0125,0,28661,2804.6,b05223f
 srr_pipe,08-signoff-pass,signoff,0.0347,0.0,0.0087,0,0,4518.3,e58aacb
+srr_pipe,14-closure,signoff,0.0592,0.0,0.0102,0,0,4572.3,263b797
+umber_srr,14-closure,signoff,0.0630,0.0,0.0124,0,0,2866.5,263b797

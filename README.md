@@ -21,46 +21,50 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-The design is not signed off. The pipe `srr_pipe` gives SIGNOFF PASS at
-1.0 GHz. The top `umber_srr` passes 28 of the sign-off's checks and fails
-`drc` on one rule (V6 spacing in its own grid's via stacks), which stands in
-`signoff/pending`. The RTL is frozen from commit e58aacb. The figures below
-come from the whole sign-off runs of the layouts at commit b05223f (top) and
-e58aacb (pipe), each named in the last column; the run records are in
-[runs/](runs/).
+Both levels give SIGNOFF PASS at 1.0 GHz: the pipe `srr_pipe` and the top
+`umber_srr`, each from a whole run of the installed `signoff` command, with
+every own check of `make signoff` passing. The list of pending items is
+empty. All figures below come from one closing run, `make signoff` from a
+clean checkout of commit 263b797 into an empty `build/`
+([runs/umber_srr-14-closure.rst](runs/umber_srr-14-closure.rst)); that
+commit is release 1.0 (section Release 1.0). The RTL is frozen from commit
+e58aacb.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | pipe +34.7 ps; top +37.1 ps (bist), flat +44.3 ps | runs/srr_pipe-07, runs/umber_srr-07 |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +8.7 ps; top +12.5 ps; flat +8.7 ps (FF) | runs/srr_pipe-07, runs/umber_srr-07 |
+| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | pipe +59.2 ps; top +63.0 ps (bist); flat +59.2 ps | sign-off runs, `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +10.2 ps; top +12.4 ps; flat +11.6 ps (FF) | sign-off runs, `make flat-timing` |
 | latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | bench `+test=virus` |
 | throughput, bilinear | 1 quad a cycle a pipe | 1.000 | bench `+test=virus` |
 | trilinear | 2 cycles a quad | 2.000 | bench `+test=trilinear` |
-| pipe size | about 24,000 cells | 24,152 cells, 6,515 registers (miss queue depth 32) | runs/srr_pipe-07 |
-| top size, own logic | about 16,000 cells | 7,360 cells at synthesis (the plan's function needs no more) | runs/umber_srr-07 |
-| partition utilization | 53% | 53.0% routed (own script), 53.6% with taps | runs/srr_pipe-06 |
+| pipe size | about 24,000 cells | 24,152 cells at synthesis (miss queue depth 32) | pipe sign-off |
+| top size, own logic | about 16,000 cells | 7,360 cells at synthesis (the plan's function needs no more) | top sign-off |
+| die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (frozen outlines) | sign-off goals |
+| partition utilization | 53% | 53.54% routed (cells and memories over the core) | `make check-utilization-srr_pipe` |
 | channels between partitions | 12 um at most | 11.77 to 11.88 um | `make check-channels` |
-| SLVT share | 35% of cells at most | 0% (R and L flavours only) | `make check-vt-share-srr_pipe` |
-| scan chains | 300 flops at most | pipe 32 chains of 191 to 204 flops; top 144 chains | netlist scan check |
-| skew across the hierarchy | 100 ps | 63.6 ps at SS, 43.4 ps at FF | runs/umber_srr-06 |
-| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square, both levels | runs/srr_pipe-04, runs/umber_srr-06 |
-| static IR drop at 1.25 x virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.29%, top 0.72% at virus power, 1.26% in all at 1.25 times (estimate) | runs/umber_srr-07 |
-| memory BIST on all 20 SRAMs | passes in netlist simulation | passes, 2,568 cycles | `make netlist-bist-umber_srr` |
+| SLVT share | 35% of cells at most | 0% (R and L flavours only) | `make check-vt-share-*` |
+| scan chains | 300 flops at most | pipe 32 chains of 191 to 204 flops; top 144 chains | `make netlist-scan-umber_srr` |
+| skew across the hierarchy | 100 ps | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
+| clock-path transition | 100 ps in every mode | flat top 78.5 ps at SS, 60.1 ps at FF; pipe 75.8 ps at SS | `make clock-slew` |
+| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square of the flat die and of the pipe | `make check-clock-density-*` |
+| static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.36%, top 1.12% at virus power; 1.97% from bump to pipe cell at 1.25 times (estimate) | sign-off `ir`, [runs/umber_srr-13-ir-window.rst](runs/umber_srr-13-ir-window.rst) |
+| memory BIST on all 20 SRAMs | passes in netlist simulation | passes, 2,568 cycles; nine injected faults each reported in RTL | `make netlist-bist-umber_srr`, bench `+test=bist` |
 | full scan | every chain shifts | 32 pipe and 144 top chains shift in netlist simulation | `make netlist-scan-umber_srr` |
-| mutants | 26 of 30, 14 of 20 in control | pipe 28 and 18; top 26 and 16 | sign-off runs |
-| coverage | 90% of lines and branches | 100% lines and branches (pipe run) | sign-off runs |
-| DRC | no marker beyond a stock block's | pipe 0; top 28,661 V6 spacing markers (open) | runs/umber_srr-07 |
+| four-state reset | no control output unknown after reset | passes at both levels | `make netlist-reset-*` |
+| mutants | 85% of 30, 70% of 20 in control | pipe 29 of 30, 19 of 20; top 26 of 30, 16 of 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | sign-off `coverage` |
+| DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | sign-off `drc`, `lvs` |
 
-Figures that touch the SRAMs rest on their abstract, typical-only views and
-are estimates: power (pipe 16.1 mW, whole block 86.3 mW on the virus run),
-IR drop and the timing of paths into and out of the memories.
+Power (pipe 21.9 mW, whole block 111.6 mW over the steady virus window),
+IR drop and the timing of paths into and out of the memories rest on the
+memories' abstract, typical-only views and are estimates.
 
 Closed: the specification and its reviews, the protocol models, the RTL and
-its testbench, constraints by mode, both levels routed to GDS with their
-hand-off views, the pipe's sign-off, equivalence, the netlist checks, flat
-timing and skew across the hierarchy. Open: the top's V6 spacing markers,
-which need a cut pitch on its M2 to M7 grid connection and a rebuild of the
-top from its floorplan.
+its testbench, constraints by mode, both levels routed to GDS and signed off,
+the hand-off views with their checks, equivalence, the netlist checks, flat
+timing, skew and clock-path transition across the hierarchy, clock cells
+per square on the flat die, and IR drop on the windowed virus load. Open:
+nothing in the sign-off. Known limitations are listed under Release 1.0.
 
 ## Using the repository
 
@@ -70,12 +74,48 @@ that each one runs. `make` with no target places the pipe.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: lock, design, bench and mutants at both levels, the pipe through placement with its checks, equivalence, early sign-off of both levels |
-| `make place-srr_pipe`, `make place-umber_srr` | synthesis, floorplan, scan and placement of a level |
+| `make ci` | the landing checks that `.ci/run` calls: lock, design, bench and mutants at both levels, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
+| `make place-srr_pipe`, `make gds-umber_srr` | a level through placement, or to GDS, from its RTL |
+| `make signoff` | both levels rebuilt to GDS, a whole sign-off run of each, and every own check: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`, with their manifest and checks |
+| `make bist-miss` | the BIST run with faults between neighbouring words of a pipe bank, which shows the known miss below |
 | `make model` | the protocol models (needs the `rumur` package), outside CI |
-| `make signoff` | both levels rebuilt to GDS, the own checks, a whole sign-off run of each level, flat timing and skew across the hierarchy |
 | `signoff run signoff/srr_pipe.toml` | the whole sign-off of one level |
 
-The hand-off views of each level land in `build/`: `LEVEL/final.gds`, `LEVEL/final.v`, `LEVEL/final.def`, the pipe's abstract and timing views in `views/` (`srr_pipe.lef`, `srr_pipe.{slow,typical,fast}.lib`), parasitics from the sign-off run in `signoff/LEVEL.full/parasitics/`, and the constraints by mode in `constraints/`. `build/` holds every result and is never committed; a stage is redone when the
-content of its inputs changes. Run records and the table of runs are in
-[runs/](runs/).
+`build/` holds every result and is never committed; a stage is redone when
+the content of its inputs changes. Run records and the table of runs are in
+[runs/](runs/), and the IR maps before and after the closure in
+`runs/*-ir-before.png` and `runs/*-ir.png`.
+
+## Release 1.0
+
+Release 1.0 is commit 263b797. From a clean checkout of it, `make signoff`
+gave SIGNOFF PASS at both levels with every own check passing, `make
+handoff` built and checked the views of both levels, and `signoff run
+--release` passed at both levels (records in
+[runs/umber_srr-14-closure.rst](runs/umber_srr-14-closure.rst)).
+
+Delivered: the RTL, testbench and protocol models; constraints of the modes
+func, shift and bist; the flow of both levels; and from `make handoff` the
+GDS, abstract, Liberty at three corners, netlists with scan and with
+supplies, parasitics and constraints of `umber_srr` and `srr_pipe`. The
+integration notes are in [doc/integration.rst](doc/integration.rst).
+
+Known limitations:
+
+- The memories have abstract, typical-only views, so power, IR drop, the
+  Liberty views and the timing of memory paths are estimates.
+- The pipe's BIST engines read each word in the cycle in which they write
+  the word before, so they miss a coupling fault between neighbouring words
+  and a decoder fault that joins them (`make bist-miss`). The store engine
+  finds both. The RTL was not changed.
+- The kit has one set of extraction rules, so SS and FF share their
+  parasitics and one parasitics file serves every corner of the views.
+- Ten mutants survive: the pipe's 30 and 91 and the top's 7, 10, 11, 21,
+  91, 99, 103 and 108, each with its reason in
+  [runs/umber_srr-12-mutants.rst](runs/umber_srr-12-mutants.rst).
+- The top's own logic is 7,360 cells against the requirements' estimate
+  of 16,000; nothing was added to reach a size.
+
+To rebuild, link `build/` to an empty folder and run `make signoff` and then
+`make handoff`.
