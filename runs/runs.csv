@@ -23,5 +23,9 @@ umber_srr,06-skew,final,0.0358,0.0,0.0086,0,0,,391886b-dirty
 umber_srr,06-skew,signoff-slack,0.0371,0.0,0.0125,,,,391886b-dirty
 umber_srr,07-signoff,signoff,0.0371,0.0,0.0125,0,28661,2804.6,b05223f
 srr_pipe,08-signoff-pass,signoff,0.0347,0.0,0.0087,0,0,4518.3,e58aacb
+umber_srr,08-v6-spacing,signoff,0.0266,0.0,0.0119,0,0,2913.5,a067f43-dirty
+srr_pipe,13-ir-window,signoff,0.0409,0.0,0.0045,0,0,4566.3,ef9e150-dirty
+srr_pipe,13-ir-window,signoff,0.0592,0.0,0.0102,0,0,4572.3,c6dafd9
+umber_srr,11-clock-slew,signoff,0.0630,0.0,0.0124,0,0,2866.5,c6dafd9
 srr_pipe,14-closure,signoff,0.0592,0.0,0.0102,0,0,4572.3,263b797
 umber_srr,14-closure,signoff,0.0630,0.0,0.0124,0,0,2866.5,263b797
