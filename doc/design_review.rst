@@ -5,7 +5,8 @@ Before design work began, the plan was reviewed against the targets of the
 block by working concrete cases through it. The findings fall into ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). A second
 review of the plan added four cases (S), and the protocol model added one
-(P). A finding is high where the design
+(P). Release 1.1 added two memory test escapes (T), found after release 1.0
+by a failing run and a surviving mutant. A finding is high where the design
 fails or a limit of the specification is missed, and medium where it would
 force a large rework later. Each row gives the fix that the plan took, or the
 reason for none, and the test or run that covers it.
@@ -183,3 +184,32 @@ reason for none, and the test or run that covers it.
        out as invalid, which costs one more miss and fill of that region.
      - Protocol model runs ``pipeline`` and ``pipeline_unhidden_way``;
        coherence run
+   * - T1
+     - A pipe engine reads word a+1 in the cycle in which it writes word a,
+       so the read samples the word before the write lands. A coupling fault
+       in which a write of word 20 sets a bit of word 21, one in which a
+       write of word 21 clears a bit of word 20, and a decoder input held at
+       1 (words 2k and 2k+1 joined) all pass the memory test.
+     - high
+     - Fixed in release 1.1. Both engines issue one read or one write a
+       cycle, and a write lands at the edge that ends its cycle, so every
+       read of a neighbour follows the write (interface specification,
+       section Memory BIST).
+     - ``bist`` run: the three faults, each with ``mbist_fail``,
+       ``mbist_done`` and the pipe's STATUS bit; netlist BIST check with a
+       neighbouring-word fault in a pipe bank
+   * - T2
+     - A write that takes bit i of a word to t forces bit j of the same word
+       to t. March C- writes all-zero and all-one words only, so bit j always
+       receives t itself and no read differs; the mutant that makes the
+       engine write a value that the word already holds survives for the
+       same reason.
+     - high
+     - Fixed in release 1.1. After March C-, each engine writes and reads
+       every word with each column background, whose bit b is bit k-1 of b;
+       together they give every pair of bits opposite values (six
+       backgrounds for the pipes' 64-bit words, seven for the store's 128).
+     - ``bist`` run: an in-word coupling fault in a pipe bank and in a
+       store memory between bits an even distance apart, which the
+       checkerboard alone does not separate; netlist BIST check with an
+       in-word fault in a store memory

@@ -726,7 +726,7 @@ ignored or processed, and their results are not defined.
    ``trst_n`` released in test mode            Block ready, ``upd_ready`` high             258 tclk edges
    Block ready                                 First APB transfer answered without error   at most 3 pclk cycles       
    ``prst_n`` released                         Bridge takes a transfer                     2 pclk edges                
-   ``trst_n`` released in bist mode            ``mbist_done`` high                         2,560 to 2,700 tclk cycles  
+   ``trst_n`` released in bist mode            ``mbist_done`` high                         11,520 to 11,660 tclk cycles
    ==========================================  ==========================================  ============================
 
 
@@ -749,12 +749,74 @@ ties ``scan_out`` low, and the flow stitches the chains.
 Memory BIST
 ~~~~~~~~~~~
 
-In bist mode five engines run March C- once after reset is released. Each
-pipe tests its four banks through their write and read ports, and one engine
-tests the four store memories. The store memories have a single port, so
-their engine spends a cycle on each of the ten operations on each of the 256
-words, and that sets the time to ``mbist_done`` (section Sweep).
-``mbist_done`` rises when all five are done, and ``mbist_fail`` is valid with
-it. Both hold until reset. STATUS gives the same result and which engine
-failed. In bist mode no quad or update is accepted, quads are not counted and
-``upd_ready`` stays low.
+In bist mode five engines run the memory test once after reset is released.
+Each pipe's engine tests its four banks at once through their write and read
+ports, and one engine tests the four store memories at once through their
+single port. Both engines run the same algorithm: March C- on the all-zero
+background, then one short element for each column background.
+
+.. table:: Elements of the memory test, in order
+
+   =======  ==========  ================================  ==========================
+   Element  Direction   Operations on each word           Background
+   =======  ==========  ================================  ==========================
+   M0       up          w D                               all-zero
+   M1       up          r D, w ~D                         all-zero
+   M2       up          r ~D, w D                         all-zero
+   M3       down        r D, w ~D                         all-zero
+   M4       down        r ~D, w D                         all-zero
+   M5       up          r D                               all-zero
+   B1..Bn   up          w D, w ~D, r ~D, w D, r D         column background k
+   =======  ==========  ================================  ==========================
+
+Up runs from word 0 to the last word, down the other way. D is the element's
+background and ~D its complement. Bit b of column background k (k = 1 to n)
+is bit k-1 of the index b: background 1 is the checkerboard 1010...10 (bit 0
+is 0), background 2 is 1100...1100, and so on up to background n, whose lower
+half is 0 and upper half 1. A pipe bank's word has 64 bits, so n = 6; a store
+word has 128 bits, so n = 7. The elements B1 to Bn run in order of k.
+
+One operation takes one cycle, and an engine never reads and writes in the
+same cycle. A write drives the memory's write inputs during its cycle and
+lands at the rising edge that ends it; every later operation samples its
+address at a later edge. Word a's operations thus take consecutive cycles,
+and the next word's first operation takes the cycle after word a's last, so a
+read of word a+1 or a-1 comes at least one edge after the last write of word
+a has landed, and no read of any word shares an edge with a write. A read's
+data reach the engine's compare two cycles after the read, against the word
+expected for that read.
+
+The faults that the test targets and the operations that find them:
+
+* A stuck cell, a transition fault and a fault of the address decoder, which
+  makes two addresses reach one word or one address reach two words: March C-
+  (M0 to M5).
+* A coupling fault between two words, in which a transition of the aggressor
+  cell inverts the victim or forces it to 0 or 1, whether the words are
+  neighbours or not: March C- (M0 to M5). Since no read shares an edge with a
+  write, the read of a neighbour follows the write that disturbs it.
+* A coupling fault inside one word, in which a write that takes bit i to a
+  value t forces bit j of the same word to a value v. Where v differs from t,
+  the all-zero and all-one writes of March C- write t into bit j as well, and
+  the read that follows finds v. Where v equals t, those writes put the very
+  value into bit j that the fault forces, so only a background that writes
+  bits i and j with opposite values finds the fault: element Bk writes bit i
+  to t once with D and once with ~D, with bit j at the opposite value each
+  time, and reads the word after each write. Background k separates the pairs
+  (i, j) whose indices differ in bit k-1: background 1, the checkerboard,
+  separates every pair of neighbouring bits (i, i+1) and every pair an odd
+  distance apart; background 2 separates pairs whose indices differ in bit 1,
+  such as (0, 2) and (1, 3); and so on. Any two different indices differ in at
+  least one of their log2(width) bits, so backgrounds 1 to n together
+  separate every pair of bits in a word, whichever bits lie side by side in
+  the memory's array.
+
+Times to ``mbist_done``: a pipe bank takes 128 words times 10 cycles of March
+C- plus 6 times 5 cycles of backgrounds, 5,120 cycles; a store memory takes
+256 times 10 plus 7 times 5, 11,520 cycles. The store engine sets the time for
+the block, 11,520 cycles plus the reset, start and result registers (section
+Sweep). ``mbist_done`` rises when all five are done, and ``mbist_fail`` is
+valid with it. Both hold until reset. STATUS gives the same result and which
+engine failed (section Registers): bit 3 + p for pipe p's engine, bit 7 for
+the store's. In bist mode no quad or update is accepted, quads are not counted
+and ``upd_ready`` stays low.

@@ -51,7 +51,7 @@ pins, and the top adds no register on the quad path.
    P7 to P8   ``footprint`` (second)           Taps at the rewritten LOD
    P9 to P10  ``tap_merge``                    120 tile comparators and a first-match encoder for each tap
    P11        ``quad_output``                  Output register
-   beside     ``fill_writer``, ``pipe_bist``   Fill, invalidation and sweep writes on the write port, March C- on the banks
+   beside     ``fill_writer``, ``pipe_bist``   Fill, invalidation and sweep writes on the write port, memory test of the banks
    =========  ===============================  ================================================================
 
 A trilinear quad runs its first pass one stage ahead of its second, and the
@@ -336,11 +336,24 @@ of over a quarter. The top's own flops fill 16 chains, and the pclk flops of
 the bridge form separate chains. The pipe declares its 32 chains in its RTL,
 so its RTL and its LEF agree.
 
-Memory BIST runs March C- on all 20 SRAMs. Each pipe's ``pipe_bist`` tests
-its four banks through their write and read ports, and one engine in the
-store tests the four store memories. The ``mbist_controller`` starts all five
-and gathers their results. The BIST passes on all 20 SRAMs in netlist
-simulation.
+Memory BIST runs March C- and a short element for each column background on
+all 20 SRAMs (interface specification, section Memory BIST). Each pipe's
+``pipe_bist`` tests its four banks through their write and read ports, and one
+engine in the store tests the four store memories. The ``mbist_controller``
+starts all five and gathers their results. The BIST passes on all 20 SRAMs in
+netlist simulation, and fails there on a fault between neighbouring words of a
+pipe bank and on a fault inside one word of a store memory.
+
+Release 1.0 ran March C- alone, and the pipe engines read word a+1 in the
+cycle in which they wrote word a, so a coupling fault between neighbouring
+words and the decoder fault that joins them escaped, as did a coupling fault
+inside one word whose victim is forced to the value being written. Release
+1.1 issues one operation a cycle, so that no read shares an edge with a write,
+and adds the column backgrounds. Each engine's ports are unchanged. The new
+engines enter both 1.0 layouts as an engineering change on the routed
+databases, which keeps every other cell in place, the outline and the pins.
+The memory test then takes 11,528 tclk cycles instead of 2,568: the store
+memories, 256 words with a single port and seven backgrounds, set it.
 
 At most 35% of the cells of each level are SLVT cells, counted on the routed
 netlist.
