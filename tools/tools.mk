@@ -68,6 +68,12 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.digest
 	$(LAYOUT) -log $(BUILD)/$*/eco.log flow/$*/eco.tcl > /dev/null
 	@cat $(BUILD)/$*/reports/eco.summary.txt
 
+$(BUILD)/%/bist.odb: $(BUILD)/%/bist_patch.tcl
+	@echo "memory test change on the released layout: $*"
+	ECO_START=$(START_BUILD)/$*/final.odb ECO_PATCH=$< $(LAYOUT) -log $(BUILD)/$*/bist.log flow/$*/bist.tcl > /dev/null \
+		|| { grep '^eco' $(BUILD)/$*/bist.log; exit 1; }
+	@cat $(BUILD)/$*/reports/bist.summary.txt
+
 $(BUILD)/%/final.odb: $(BUILD)/%/final.digest
 	@echo "fill and final database: $*"
 	$(LAYOUT) -log $(BUILD)/$*/final.log flow/$*/final.tcl > /dev/null
