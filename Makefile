@@ -29,7 +29,7 @@ LEVELS := srr_pipe umber_srr
 # the pipe's stage whose views the top reads
 BLOCK_VIEW_STAGE := final
 
-.PHONY: all synth-% floorplan-% place-% clock-% groute-% route-% eco-% final-% gds-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views FORCE
+.PHONY: all synth-% floorplan-% place-% clock-% groute-% route-% eco-% final-% gds-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views bist-% FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -91,7 +91,40 @@ $(BUILD)/%/eco.digest: $(BUILD)/%/route.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/eco.tcl flow/common/clock_cells.tcl)
 
-$(BUILD)/%/final.digest: $(BUILD)/%/eco.odb FORCE
+# Release 1.1 is an engineering change of the memory test engines on the
+# routed layouts of release 1.0, which are built again from that commit in a
+# worktree of their own.
+RELEASE_1_0 := 263b797
+START := $(BUILD)/release-1.0
+START_BUILD := $(START)/build
+.PHONY: release-1.0
+release-1.0: $(START_BUILD)/umber_srr/final.odb
+$(START_BUILD)/umber_srr/final.odb:
+	@echo "release 1.0 layouts: commit $(RELEASE_1_0)"
+	@[ -d $(START) ] || git worktree add --detach $(START) $(RELEASE_1_0)
+	$(MAKE) -C $(START) BUILD=build final-umber_srr
+$(START_BUILD)/srr_pipe/final.odb: $(START_BUILD)/umber_srr/final.odb ;
+
+# the changed engine of each level, and the Liberty that the patch reads
+srr_pipe_ENGINE := u_pipe_bist
+umber_srr_ENGINE := u_residency_store.u_bist
+patch_libraries = $(SYNTH_LIBS) $(filter %.lib,$(foreach macro,$($(1)_MACROS),$(VIEWS)/$(macro).lib) \
+	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).slow.lib))
+
+$(BUILD)/srr_pipe/bist.digest: $(START_BUILD)/srr_pipe/final.odb
+$(BUILD)/umber_srr/bist.digest: $(START_BUILD)/umber_srr/final.odb $(umber_srr_VIEWS)
+$(BUILD)/%/bist.digest: $(BUILD)/%/synth.v FORCE
+	$(call digest,$< $(START_BUILD)/$*/final.v $(START_BUILD)/$*/final.def $($*_SDC) $($*_FLOW_INPUTS) \
+		$(call level_views,$*) $(FLOW_COMMON) flow/$*/config.tcl flow/$*/bist.tcl flow/common/bist_eco.tcl \
+		flow/common/eco_edit.tcl flow/common/eco_patch.py flow/common/clock_cells.tcl)
+
+# database edits of the change, from the released and the new netlist
+$(BUILD)/%/bist_patch.tcl: $(BUILD)/%/bist.digest
+	@echo "engine change: $*"
+	python3 flow/common/eco_patch.py --old $(START_BUILD)/$*/final.v --new $(BUILD)/$*/synth.v \
+		--engine $($*_ENGINE) --liberty $(call patch_libraries,$*) --tcl $@ --summary $(BUILD)/$*/bist_patch.json
+
+$(BUILD)/%/final.digest: $(BUILD)/%/bist.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/final.tcl flow/common/clock_cells.tcl)
 
@@ -125,6 +158,7 @@ clock-%: $(BUILD)/%/clock.odb ;
 groute-%: $(BUILD)/%/groute.odb ;
 route-%: $(BUILD)/%/route.odb ;
 eco-%: $(BUILD)/%/eco.odb ;
+bist-%: $(BUILD)/%/bist.odb ;
 final-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equiv/report.json ;
@@ -268,12 +302,6 @@ netlist-reset-%-case: $(NETLIST_CASES)/srr_pipe.reset.v
 
 netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
 	@$(call netlist_check,bist,$*,$($*_NETLISTS),$(filter-out models/fakeram_256x128.v,$($*_MEMORY_MODELS)) $<,$(NETLIST_CASES)/$*/bist,fail)
-
-# the memory test's known miss: faults between neighbouring words of a pipe
-# bank, which the pipe engines do not find
-.PHONY: bist-miss
-bist-miss:
-	@NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" scripts/bist_miss.sh $(BUILD)/bist_miss
 
 # own checks of the top's layout
 # Flat timing and skew read the sign-off outputs of both levels: the top's

@@ -1,0 +1,263 @@
+# Database edits of an engine change
+
+set ::eco_nets [dict create]
+set ::eco_touched [dict create]
+set ::eco_new_insts {}
+set ::eco_source_count 0
+set ::eco_removed {}
+set ::eco_isolation [dict create]
+set ::eco_isolation_buffer BUFx2_ASAP7_75t_R
+
+# an instance by its database name, which must exist
+proc eco_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    return $inst
+}
+
+# a pin of an instance, bus bits by either spelling
+proc eco_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $pin on [$inst getName]"
+    }
+    return $iterm
+}
+
+proc eco_touch {net} {
+    if {$net ne "NULL"} {
+        dict set ::eco_touched [$net getName] $net
+    }
+}
+
+# the net that a reference of the patch names
+proc eco_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        new {
+            if {![dict exists $::eco_nets $name]} {
+                dict set ::eco_nets $name [odb::dbNet_create $block $name]
+            }
+            return [dict get $::eco_nets $name]
+        }
+        pin {
+            set inst [eco_inst $name]
+            set iterm [eco_iterm $inst $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco_bist_source_[incr ::eco_source_count]"]
+                $iterm connect $net
+            }
+            if {[lsearch -exact $::eco_new_insts $inst] >= 0} {
+                return $net
+            }
+            return [eco_isolated $net $inst]
+        }
+        port {
+            # an input port's own net feeds only its buffer, so take the buffer's output
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+            }
+            if {$bterm eq "NULL"} {
+                error "eco: no port $name"
+            }
+            set net [$bterm getNet]
+            set loads [$net getITerms]
+            if {[llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                if {[string match "BUF*" [[$buffer getMaster] getName]]} {
+                    return [[$buffer findITerm Y] getNet]
+                }
+            }
+            return $net
+        }
+    }
+    error "eco: bad reference $reference"
+}
+
+# New loads on a start net hang on a buffer beside its driver, so that the
+# start net's own load and wire stay as they were timed.
+proc eco_isolated {net driver} {
+    set name [$net getName]
+    if {![dict exists $::eco_isolation $name]} {
+        set master [[ord::get_db] findMaster $::eco_isolation_buffer]
+        set buffer [odb::dbInst_create [ord::get_db_block] $master "eco_bist_isolation_[dict size $::eco_isolation]"]
+        lappend ::eco_new_insts $buffer
+        [$buffer findITerm A] connect $net
+        set output [odb::dbNet_create [ord::get_db_block] "eco_bist_isolated_[dict size $::eco_isolation]"]
+        [$buffer findITerm Y] connect $output
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        eco_touch $net
+        dict set ::eco_isolation $name $output
+    }
+    return [dict get $::eco_isolation $name]
+}
+
+# a new cell of the engine's logic
+proc eco_cell {name master pins} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} {
+        error "eco: no master $master"
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    lappend ::eco_new_insts $inst
+    foreach {pin reference} $pins {
+        set net [eco_net $reference]
+        [eco_iterm $inst $pin] connect $net
+        eco_touch $net
+    }
+    return $inst
+}
+
+# the flop whose clock and scan enable the new flops share
+proc eco_clock_from {name} {
+    set ::eco_clock_reference [eco_inst $name]
+}
+
+# a new flop of the engine, clocked beside the old ones
+proc eco_flop {name master pins} {
+    set inst [eco_cell $name $master $pins]
+    foreach pin {CLK SE} {
+        set net [[$::eco_clock_reference findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        eco_touch $net
+    }
+}
+
+# drive an old pin from the new logic
+proc eco_join {target reference} {
+    eco_join_net $target [eco_net $reference]
+}
+
+proc eco_join_net {target net} {
+    lassign $target kind name pin
+    if {$kind eq "port"} {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        eco_touch [$bterm getNet]
+        $bterm disconnect
+        $bterm connect $net
+    } else {
+        set iterm [eco_iterm [eco_inst $name] $pin]
+        eco_touch [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    eco_touch $net
+}
+
+# put the new flops into a chain where removed ones stood
+proc eco_scan {from chain successors} {
+    lassign $from kind name pin
+    set net [[eco_iterm [eco_inst $name] $pin] getNet]
+    foreach flop $chain {
+        set inst [eco_inst $flop]
+        [$inst findITerm SI] connect $net
+        eco_touch $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    foreach successor $successors {
+        eco_join_net $successor $net
+    }
+}
+
+# take out an old cell
+proc eco_remove {name} {
+    set inst [eco_inst $name]
+    foreach iterm [$inst getITerms] {
+        eco_touch [$iterm getNet]
+    }
+    lappend ::eco_removed $name
+    odb::dbInst_destroy $inst
+}
+
+# drop nets that no pin is left on
+proc eco_drop_empty_nets {} {
+    set dropped 0
+    foreach name [dict keys $::eco_touched] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            dict unset ::eco_touched $name
+            incr dropped
+        }
+    }
+    return $dropped
+}
+
+# place each new cell at the mean of the placed pins on its nets
+proc eco_seed_placement {insts} {
+    set placed [dict create]
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $insts {
+            if {[$inst isPlaced]} {
+                continue
+            }
+            set xs {}
+            set ys {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {[$neighbour isPlaced] || [dict exists $placed $neighbour]} {
+                        lassign [$neighbour getLocation] x y
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {[llength $xs] > 0} {
+                set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+                set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+                $inst setLocation $x $y
+                dict set placed $inst 1
+            }
+        }
+    }
+    foreach inst $insts {
+        if {[$inst isPlaced]} {
+            continue
+        }
+        if {![dict exists $placed $inst]} {
+            lassign [$::eco_clock_reference getLocation] x y
+            $inst setLocation $x $y
+        }
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# hold every placed start cell where it stands, and let it go again
+proc eco_hold {start_state} {
+    set ::eco_held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $start_state [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend ::eco_held $inst
+        }
+    }
+}
+
+proc eco_release {} {
+    foreach inst $::eco_held {
+        $inst setPlacementStatus PLACED
+    }
+    set ::eco_held {}
+}
