@@ -124,6 +124,14 @@ $(BUILD)/%/bist_patch.tcl: $(BUILD)/%/bist.digest
 	python3 flow/common/eco_patch.py --old $(START_BUILD)/$*/final.v --new $(BUILD)/$*/synth.v \
 		--engine $($*_ENGINE) --liberty $(call patch_libraries,$*) --tcl $@ --summary $(BUILD)/$*/bist_patch.json
 
+# the frozen section of each level's sign-off, with the cells that the change
+# removed
+.PHONY: frozen-exceptions
+frozen-exceptions: $(BUILD)/srr_pipe/bist.odb $(BUILD)/umber_srr/bist.odb
+	for level in srr_pipe umber_srr; do \
+		python3 scripts/frozen_exceptions.py $$level $(BUILD)/$$level/bist_patch.json signoff/$$level.frozen.toml || exit 1; \
+	done
+
 $(BUILD)/%/final.digest: $(BUILD)/%/bist.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/final.tcl flow/common/clock_cells.tcl)

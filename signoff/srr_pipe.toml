@@ -1,4 +1,4 @@
-include = "signoff/srr_pipe.limits.toml"
+include = ["signoff/srr_pipe.limits.toml", "signoff/srr_pipe.frozen.toml"]
 design = "designs/srr_pipe.json"
 
 [files]
@@ -8,12 +8,6 @@ gds = "build/srr_pipe/final.gds"
 
 # The register file has one typical view. The flow's run-time copy drops its
 # internal power, which the locked macro_mw replaces.
-# Release 1.1 changes the memory test engine as an engineering change on the
-# routed layout of release 1.0, which is built again from its commit. Every
-# other cell keeps its place, and the outline and pins stay.
-[frozen]
-start = "build/release-1.0/build/srr_pipe/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[macro]]
 name = "fakeregfile_128x64"

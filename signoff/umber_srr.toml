@@ -1,4 +1,4 @@
-include = ["signoff/umber_srr.limits.toml", "signoff/umber_srr.bumps.toml"]
+include = ["signoff/umber_srr.limits.toml", "signoff/umber_srr.bumps.toml", "signoff/umber_srr.frozen.toml"]
 design = "design.json"
 
 [files]
@@ -9,12 +9,6 @@ gds = "build/umber_srr/final.gds"
 # The store banks and the pipes' register files have one typical view each.
 # The flow's run-time copies drop their internal power, which the locked
 # macro_mw replaces.
-# Release 1.1 changes the memory test engine as an engineering change on the
-# routed layout of release 1.0, which is built again from its commit. Every
-# other cell keeps its place, and the outline and pins stay.
-[frozen]
-start = "build/release-1.0/build/umber_srr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 [[macro]]
 name = "fakeram_256x128"
