@@ -290,7 +290,7 @@ Memory BIST
 #. Assert both resets, set ``mbist_mode`` to 1 with ``test_mode`` at 0, and
    run ``tclk`` at 1.0 GHz.
 #. Release the resets. The five engines start by themselves and run March C-
-   on all 20 SRAMs.
+   and the column backgrounds on all 20 SRAMs.
 #. Wait for ``mbist_done``, then read ``mbist_fail``. STATUS tells which
    engine failed.
 #. Assert both resets and clear ``mbist_mode`` to return to functional mode.
@@ -300,12 +300,17 @@ Memory BIST
    ===============  ====================================================  ======================================
    Pin              Meaning                                               Time after ``trst_n`` is released
    ===============  ====================================================  ======================================
-   ``mbist_done``   All five engines have finished, held until reset      2,568 tclk cycles (bench, run umber_srr-14)
+   ``mbist_done``   All five engines have finished, held until reset      11,528 cycles (run umber_srr-15)    
    ``mbist_fail``   An engine found a fault, valid with ``mbist_done``    With ``mbist_done``
    ===============  ====================================================  ======================================
 
-The interface specification bounds ``mbist_done`` at 2,560 to 2,700 cycles.
-The block takes no quads or updates in bist mode.
+The interface specification bounds ``mbist_done`` at 11,520 to 11,660
+cycles. Release 1.0 took 2,568 cycles (run umber_srr-14), so a test program
+that waits a fixed time must wait about 11.6 us at 1.0 GHz instead of 2.6 us.
+STATUS, the pins and their meaning are unchanged. Release 1.1 changes the
+netlists, parasitics and Liberty views of both levels, which you must take
+again, while the LEF abstracts' outline and pins stay as they were. The block
+takes no quads or updates in bist mode.
 
 
 Power

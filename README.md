@@ -21,14 +21,35 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Both levels give SIGNOFF PASS at 1.0 GHz: the pipe `srr_pipe` and the top
-`umber_srr`, each from a whole run of the installed `signoff` command, with
-every own check of `make signoff` passing. The list of pending items is
-empty. All figures below come from one closing run, `make signoff` from a
-clean checkout of commit 263b797 into an empty `build/`
-([runs/umber_srr-14-closure.rst](runs/umber_srr-14-closure.rst)); that
-commit is release 1.0 (section Release 1.0). The RTL is frozen from commit
-e58aacb.
+Release 1.1 is in progress on main and is not signed off. It replaces both
+memory test engines, so that no fault between neighbouring words and no
+coupling fault inside a word escapes (interface specification, section
+Memory BIST; review rows T1 and T2), and enters both 1.0 layouts as an
+engineering change: `make release-1.0` rebuilds the layouts of commit
+263b797 in a worktree, and each level's `bist` stage changes the engine on
+them with every other cell in place
+([runs/umber_srr-15-bist-eco.rst](runs/umber_srr-15-bist-eco.rst)).
+
+Closed for 1.1: the specification and review rows, the RTL of both engines,
+the bench's `bist` run with 32 injected faults (all caught; the 1.0 engines
+miss 18 of them), the netlist BIST check with a neighbouring-word and two
+in-word faults, mutants and coverage at both levels, and the ECO stage of
+both levels with the sign-off `frozen` section (the pipe's `frozen` check
+passes: 2,359 cells added, 888 removed, none resized or moved). Open for
+1.1: the whole sign-off runs of both levels, the own checks on the changed
+layouts, the closing run from a clean checkout, the hand-off views and the
+release runs. Known misses so far: the pipe's utilization is 54.84% against
+53.0 +- 1.5% after the change, and the pipe's first whole sign-off run of
+1.1 (working build of commit e41ef25, in progress at this landing) fails
+`structure` on one undriven pin, the scan input of the new flop
+`u_pipe_bist.background[0]`: the old chain reached the removed flop through
+an inverter of the old engine's logic, which the change swept, and the
+stitch does not yet follow chains through such cells.
+
+The table below holds release 1.0's figures. They all come from one closing
+run, `make signoff` from a clean checkout of commit 263b797 into an empty
+`build/` ([runs/umber_srr-14-closure.rst](runs/umber_srr-14-closure.rst)),
+at which both levels gave SIGNOFF PASS with every own check passing.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -59,12 +80,12 @@ Power (pipe 21.9 mW, whole block 111.6 mW over the steady virus window),
 IR drop and the timing of paths into and out of the memories rest on the
 memories' abstract, typical-only views and are estimates.
 
-Closed: the specification and its reviews, the protocol models, the RTL and
-its testbench, constraints by mode, both levels routed to GDS and signed off,
-the hand-off views with their checks, equivalence, the netlist checks, flat
-timing, skew and clock-path transition across the hierarchy, clock cells
-per square on the flat die, and IR drop on the windowed virus load. Open:
-nothing in the sign-off. Known limitations are listed under Release 1.0.
+Closed in release 1.0: the specification and its reviews, the protocol
+models, the RTL and its testbench, constraints by mode, both levels routed to
+GDS and signed off, the hand-off views with their checks, equivalence, the
+netlist checks, flat timing, skew and clock-path transition across the
+hierarchy, clock cells per square on the flat die, and IR drop on the
+windowed virus load. Known limitations are listed under Release 1.0.
 
 ## Using the repository
 
@@ -75,10 +96,12 @@ that each one runs. `make` with no target places the pipe.
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks that `.ci/run` calls: lock, design, bench and mutants at both levels, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
-| `make place-srr_pipe`, `make gds-umber_srr` | a level through placement, or to GDS, from its RTL |
+| `make place-srr_pipe` | the pipe through placement from its RTL |
+| `make release-1.0` | the routed layouts of release 1.0, rebuilt from commit 263b797 in `build/release-1.0/` |
+| `make bist-srr_pipe`, `make gds-umber_srr` | a level's memory test change on its 1.0 layout, or the level to GDS through that change |
+| `make frozen-exceptions` | each level's sign-off `frozen` section, written from its change |
 | `make signoff` | both levels rebuilt to GDS, a whole sign-off run of each, and every own check: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures |
 | `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`, with their manifest and checks |
-| `make bist-miss` | the BIST run with faults between neighbouring words of a pipe bank, which shows the known miss below |
 | `make model` | the protocol models (needs the `rumur` package), outside CI |
 | `signoff run signoff/srr_pipe.toml` | the whole sign-off of one level |
 
@@ -107,8 +130,9 @@ Known limitations:
   Liberty views and the timing of memory paths are estimates.
 - The pipe's BIST engines read each word in the cycle in which they write
   the word before, so they miss a coupling fault between neighbouring words
-  and a decoder fault that joins them (`make bist-miss`). The store engine
-  finds both. The RTL was not changed.
+  and a decoder fault that joins them. The store engine finds both. Both
+  engines miss a coupling fault inside a word whose victim is forced to the
+  value being written. Release 1.1 removes both misses.
 - The kit has one set of extraction rules, so SS and FF share their
   parasitics and one parasitics file serves every corner of the views.
 - Ten mutants survive: the pipe's 30 and 91 and the top's 7, 10, 11, 21,
