@@ -154,10 +154,15 @@ proc eco_join_net {target net} {
     eco_touch $net
 }
 
-# put the new flops into a chain where removed ones stood
+# put the new flops into a chain where removed ones stood, from the pin or
+# port that drove the first of them
 proc eco_scan {from chain successors} {
     lassign $from kind name pin
-    set net [[eco_iterm [eco_inst $name] $pin] getNet]
+    if {$kind eq "port"} {
+        set net [[[ord::get_db_block] findBTerm $pin] getNet]
+    } else {
+        set net [[eco_iterm [eco_inst $name] $pin] getNet]
+    }
     foreach flop $chain {
         set inst [eco_inst $flop]
         [$inst findITerm SI] connect $net

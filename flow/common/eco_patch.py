@@ -481,20 +481,45 @@ def main():
         work.extend(n for p, n in old.insts[owner][1].items() if directions.get(p) == "input")
 
     # stitch the new flops where the removed ones stood in the chains
+    # A chain may run from flop to flop through a buffer or an inverter of
+    # logic that the sweep removes, so links are followed through those.
     removed_flops = [old_regs[base] for base in removed]
     removed_set = set(removed_flops)
+
+    def swept_link(owner):
+        return (owner in removed_cells and owner not in removed_set
+                and re.match(r"(BUF|INV|HB)", old.insts[owner][0]) is not None)
+
+    def scan_driver(net):
+        while True:
+            driver = old.driver.get(net)
+            if driver is None or driver[0] == "port" or not swept_link(driver[0]):
+                return driver
+            net = old.insts[driver[0]][1]["A"]
+
+    def scan_loads(net):
+        found = []
+        for owner, pin in old.loads.get(net, []):
+            if owner != "port" and swept_link(owner):
+                found.extend(scan_loads(old.insts[owner][1]["Y"]))
+            elif owner == "port" or (owner not in removed_cells and (owner, pin) not in lost.get(net, set())):
+                found.append((owner, pin))
+        return found
+
+    predecessor = {name: scan_driver(old.insts[name][1]["SI"]) for name in removed_flops}
+    following = {}
+    for name in removed_flops:
+        driver = predecessor[name]
+        if driver is not None and driver[0] in removed_set:
+            following[driver[0]] = name
     segments = []
     for name in removed_flops:
-        predecessor = old.driver.get(old.insts[name][1].get("SI"), (None,))[0]
-        if predecessor in removed_set:
+        driver = predecessor[name]
+        if driver is not None and driver[0] in removed_set:
             continue
         segment = [name]
-        while True:
-            qn = old.insts[segment[-1]][1]["QN"]
-            following = [load for load in old.loads.get(qn, []) if load[1] == "SI" and load[0] in removed_set]
-            if not following:
-                break
-            segment.append(following[0][0])
+        while segment[-1] in following:
+            segment.append(following[segment[-1]])
         segments.append(segment)
     if sum(len(segment) for segment in segments) != len(removed_flops):
         sys.exit("eco_patch: the removed flops do not form chain segments")
@@ -504,11 +529,14 @@ def main():
     for number, segment in enumerate(segments):
         last = number == len(segments) - 1
         count = len(new_flops) - cursor if last else min(len(segment), len(new_flops) - cursor)
-        successors = live_loads(old.insts[segment[-1]][1]["QN"])
+        successors = [load for load in scan_loads(old.insts[segment[-1]][1]["QN"]) if load[0] not in removed_set]
         for owner, pin in successors:
             if owner != "port" and pin != "SI" and not re.match(r"BUF", old.insts[owner][0]):
                 sys.exit(f"eco_patch: removed flop {segment[-1]} still drives {owner}/{pin}")
-        scan.append((segment, new_flops[cursor:cursor + count], successors))
+        driver = predecessor[segment[0]]
+        if driver is None:
+            sys.exit(f"eco_patch: the chain into {segment[0]} has no driver")
+        scan.append((segment, new_flops[cursor:cursor + count], successors, driver))
         cursor += count
 
     # write the edits for the database
@@ -531,8 +559,8 @@ def main():
         lines.append(f"eco_flop {{{name}}} {cell} {{" + " ".join(f"{pin} {ref(item)}" for pin, item in sorted(pins.items())) + "}")
     for (owner, pin), _, source in joins:
         lines.append(f"eco_join {load_ref(owner, pin)} {ref(source)}")
-    for segment, chain, successors in scan:
-        lines.append(f"eco_scan {load_ref(segment[0], 'SI')} {{" + " ".join("{%s}" % db_name(n) for n in chain) + "} {"
+    for segment, chain, successors, driver in scan:
+        lines.append(f"eco_scan {load_ref(driver[0], driver[1])} {{" + " ".join("{%s}" % db_name(n) for n in chain) + "} {"
                      + " ".join(load_ref(o, p) for o, p in successors) + "}")
     for name in sorted(removed_cells):
         lines.append(f"eco_remove {{{db_name(name)}}}")
@@ -548,7 +576,7 @@ def main():
         "registers_removed": len(removed),
         "cells_added": len(operations) + len(flops),
         "cells_removed": len(removed_cells),
-        "chain_segments": [[len(segment), len(chain)] for segment, chain, _ in scan],
+        "chain_segments": [[len(segment), len(chain)] for segment, chain, _, _ in scan],
         "changed": [" ".join(key) for key in changed],
         "removed": sorted(removed_cells),
     }
