@@ -32,7 +32,10 @@ step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-check
 step netlist-srr_pipe make netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case
 step equivalence-srr_pipe make equiv-srr_pipe
 step early-srr_pipe make early-srr_pipe
-step early-umber_srr make early-umber_srr
+# The top's early run takes the pipe's views from its placed layout, since
+# the routed pipe of a release comes from the engine change on the 1.0
+# layouts, which make signoff builds.
+step early-umber_srr make early-umber_srr BLOCK_VIEW_STAGE=place
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "ci: $passed passed, $failed failed"
