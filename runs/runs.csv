@@ -29,5 +29,5 @@ srr_pipe,13-ir-window,signoff,0.0592,0.0,0.0102,0,0,4572.3,c6dafd9
 umber_srr,11-clock-slew,signoff,0.0630,0.0,0.0124,0,0,2866.5,c6dafd9
 srr_pipe,14-closure,signoff,0.0592,0.0,0.0102,0,0,4572.3,263b797
 umber_srr,14-closure,signoff,0.0630,0.0,0.0124,0,0,2866.5,263b797
-srr_pipe,15-bist-eco,bist,0.0072,0.0,0.0117,,0,,e41ef25
+srr_pipe,15-bist-eco,bist,0.0169,0.0,0.0115,,0,,35909e8
 umber_srr,15-bist-eco,bist,0.0818,0.0,0.0132,,0,,e41ef25

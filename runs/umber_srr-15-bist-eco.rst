@@ -5,8 +5,8 @@ Release 1.1 replaces both memory test engines (interface specification,
 section Memory BIST). The change enters the routed layouts of release 1.0,
 commit 263b797, which ``make release-1.0`` builds again in a worktree under
 ``build/``; the rebuilt layouts of both levels were bit-identical to those of
-the 1.0 closing run. Figures below are from the working build of commit
-e41ef25 (pipe, then top on the pipe's new views).
+the 1.0 closing run. Pipe figures below are from the working build of commit 35909e8; top figures are from the build of commit e41ef25,
+on the pipe views of that commit.
 
 How the change is made
 ----------------------
@@ -41,11 +41,11 @@ don't-touch, and routes again only the nets whose pins changed.
    engine registers kept, added, removed 18, 14, 12  19, 14, 3
    cells of the engine change added      1,033       1,396
    buffers on start nets                 486         780
-   repair buffers (slew, setup, hold)    840         2,300
-   cells added in all                    2,359       4,476
+   repair buffers (slew, setup, hold)    378         2,300
+   cells added in all                    1,897       4,476
    cells removed                         888         1,526
    start cells resized or moved          0           0
-   nets rerouted (sign-off ``frozen``)   4,915       not yet run
+   nets rerouted (sign-off ``frozen``)   3,940       not yet run
    ====================================  ==========  ===========
 
 In the pipe most changed endpoints are the banks' write data and the bank
@@ -62,14 +62,14 @@ Timing after the change
    ===========  ==============  ==============  ==============
    Level        setup (1.0)     setup (1.1)     hold (1.1)
    ===========  ==============  ==============  ==============
-   srr_pipe     +59.2 ps        +7.2 ps         +11.7 ps
+   srr_pipe     +59.2 ps        +16.9 ps        +11.5 ps
    umber_srr    +63.0 ps        +81.8 ps        +13.2 ps
    ===========  ==============  ==============  ==============
 
 The 1.0 figures are sign-off's; the 1.1 figures are the flow's own. The
-pipe's first route left setup at -21.0 ps on tag compare paths from the
-banks' read registers, and a second repair round with incremental routing
-reached +7.2 ps. Router violations: none at either level. The fullest
+pipe's change routed at +16.9 ps in one round. In an earlier build, whose
+chains differed (below), the first route left -21.0 ps on tag compare paths
+from the banks' read registers and a second repair round reached +7.2 ps. Router violations: none at either level. The fullest
 10 um square holds 8 clock buffers and inverters at both levels; the change
 adds no clock cell.
 
@@ -118,17 +118,18 @@ but do not invert it.
 Misses and what was not run
 ---------------------------
 
-- The pipe's utilization is 54.84% against the specification's 53.0% with
+- The pipe's utilization is 54.55% against the specification's 53.0% with
   1.5 points of tolerance (``make check-utilization-srr_pipe``): the change
-  adds 1,471 cells net with every start cell held.
-- The pipe's first whole sign-off run of 1.1 fails ``structure``:
-  ``undriven: u_pipe_bist.background[0]$_SDFFE_PP0P_.SI``. In the 1.0
-  pipe the chain ran from ``u_pipe_bist.expected[1]`` through an inverter
-  of the old compare logic into ``u_pipe_bist.expected[0]``; the change
-  swept that inverter, and the stitch, which follows only direct flop to
-  flop links, left the new flop's scan input on the inverter's dead net.
-  The stitch must follow a chain through the buffers and inverters that
-  the sweep removes.
+  adds 1,009 cells net with every start cell held.
+- The pipe's first whole sign-off run of 1.1 (stopped once this showed)
+  failed ``structure``: ``undriven: u_pipe_bist.background[0]$_SDFFE_PP0P_.SI``.
+  In the 1.0 pipe the chain ran from ``u_pipe_bist.expected[1]`` through an
+  inverter of the old compare logic into ``u_pipe_bist.expected[0]``; the
+  change swept that inverter, and the stitch followed only direct flop to
+  flop links. The stitch now follows chains through the buffers and
+  inverters that the sweep removes, and ``--only structure,frozen`` on the
+  new pipe passes (7 of 7 and 6 of 6 items). The top's change, built before
+  this fix, had no such link.
 - The whole sign-off runs of 1.1, the closing run from a clean checkout,
   the hand-off views and the release runs had not been made when this record
   was written; the README lists them as open.

@@ -35,16 +35,15 @@ the bench's `bist` run with 32 injected faults (all caught; the 1.0 engines
 miss 18 of them), the netlist BIST check with a neighbouring-word and two
 in-word faults, mutants and coverage at both levels, and the ECO stage of
 both levels with the sign-off `frozen` section (the pipe's `frozen` check
-passes: 2,359 cells added, 888 removed, none resized or moved). Open for
+passes: 1,897 cells added, 888 removed, none resized or moved, 3,940 nets
+rerouted). Open for
 1.1: the whole sign-off runs of both levels, the own checks on the changed
 layouts, the closing run from a clean checkout, the hand-off views and the
-release runs. Known misses so far: the pipe's utilization is 54.84% against
-53.0 +- 1.5% after the change, and the pipe's first whole sign-off run of
-1.1 (working build of commit e41ef25, in progress at this landing) fails
-`structure` on one undriven pin, the scan input of the new flop
-`u_pipe_bist.background[0]`: the old chain reached the removed flop through
-an inverter of the old engine's logic, which the change swept, and the
-stitch does not yet follow chains through such cells.
+release runs. Known miss so far: the pipe's utilization is 54.55% against 53.0 +- 1.5%
+after the change. The pipe's first whole sign-off run of 1.1 found an
+undriven scan input on a new flop, where the old chain ran through an
+inverter that the change swept; the stitch now follows such links, and the
+pipe's `structure` and `frozen` checks pass (run umber_srr-15).
 
 The table below holds release 1.0's figures. They all come from one closing
 run, `make signoff` from a clean checkout of commit 263b797 into an empty
