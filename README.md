@@ -32,15 +32,17 @@ them with every other cell in place
 
 Closed for 1.1: the specification and review rows, the RTL of both engines,
 the bench's `bist` run with 32 injected faults (all caught; the 1.0 engines
-miss 18 of them), the netlist BIST check with a neighbouring-word and two
+miss 18 of them; run umber_srr-15), the netlist BIST check with a neighbouring-word and two
 in-word faults, mutants and coverage at both levels, and the ECO stage of
 both levels with the sign-off `frozen` section (the pipe's `frozen` check
 passes: 1,897 cells added, 888 removed, none resized or moved, 3,940 nets
-rerouted). Open for
+rerouted; run umber_srr-15 on commit 35909e8). Open for
 1.1: the whole sign-off runs of both levels, the own checks on the changed
 layouts, the closing run from a clean checkout, the hand-off views and the
-release runs. Known miss so far: the pipe's utilization is 54.55% against 53.0 +- 1.5%
-after the change. The pipe's first whole sign-off run of 1.1 found an
+release runs. Known miss so far, listed in `signoff/pending`: the pipe's utilization is
+54.55% against 53.0 +- 1.5% after the change (run umber_srr-15, commit
+35909e8). Until a whole run of 1.1 is recorded, `runs/signoff.csv` holds
+1.0's figures, so sign-off's `record` check will fail on 1.1. The pipe's first whole sign-off run of 1.1 found an
 undriven scan input on a new flop, where the old chain ran through an
 inverter that the change swept; the stitch now follows such links, and the
 pipe's `structure` and `frozen` checks pass (run umber_srr-15).
