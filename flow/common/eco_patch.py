@@ -11,10 +11,12 @@ old flops that the new engine lacks are removed.
 """
 
 import argparse
+import ast
 import gzip
 import json
 import random
 import re
+import subprocess
 import sys
 
 WORDS = 64
@@ -227,6 +229,80 @@ class Netlist:
 
 CLOCK_PINS = {"CLK", "clk", "rclk", "wclk", "tclk"}
 FUNCTIONS = {}
+FUNCTION_TEXTS = {}
+
+
+# a Liberty function as an SMT-LIB term of its pins' terms
+def smt_term(text, terms):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+    def term(node):
+        if isinstance(node, ast.Expression):
+            return term(node.body)
+        if isinstance(node, ast.Name):
+            return terms[node.id]
+        if isinstance(node, ast.Constant) and node.value in (0, 1):
+            return "true" if node.value else "false"
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+            return f"(not {term(node.operand)})"
+        if isinstance(node, ast.BinOp):
+            operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}.get(type(node.op))
+            if operator:
+                return f"({operator} {term(node.left)} {term(node.right)})"
+        sys.exit(f"eco_patch: can't write the function {text} as a formula")
+
+    return term(ast.parse(expression, mode="eval"))
+
+
+# Prove pairs of nets (new, old) equal with an SMT solver. Every source of
+# either cone is a free input, as the equivalence check of the layout takes
+# them. Returns the pairs proved equal; a pair that the solver finds unequal,
+# or can't decide in its time, is not among them.
+def prove_equal(pairs, new, old, timeout_ms=20000):
+    if not pairs:
+        return set()
+    lines = ["(set-option :timeout %d)" % timeout_ms]
+    sources = {}
+    defined = set()
+
+    def define(netlist, prefix, net):
+        stack = [(net, False)]
+        while stack:
+            current, ready = stack.pop()
+            name = f"{prefix}{current}"
+            if name in defined:
+                continue
+            key = netlist.source_key(current)
+            if key is not None:
+                if key not in sources:
+                    sources[key] = f"s{len(sources)}"
+                    lines.append(f"(declare-const {sources[key]} Bool)")
+                lines.append(f"(define-fun |{name}| () Bool {sources[key]})")
+                defined.add(name)
+                continue
+            owner, pin = netlist.driver[current]
+            cell, connections = netlist.insts[owner]
+            pins = FUNCTIONS[(cell, pin)][0]
+            if not ready:
+                stack.append((current, True))
+                stack.extend((connections[p], False) for p in pins if f"{prefix}{connections[p]}" not in defined)
+                continue
+            terms = {p: f"|{prefix}{connections[p]}|" for p in pins}
+            lines.append(f"(define-fun |{name}| () Bool {smt_term(FUNCTION_TEXTS[(cell, pin)], terms)})")
+            defined.add(name)
+
+    order = sorted(pairs)
+    for new_net, old_net in order:
+        define(new, "n:", new_net)
+        define(old, "o:", old_net)
+        lines.append(f"(push 1)(assert (not (= |n:{new_net}| |o:{old_net}|)))(check-sat)(pop 1)")
+    result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n",
+                            capture_output=True, text=True)
+    answers = result.stdout.split()
+    if result.returncode != 0 or len(answers) != len(order) or \
+            any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        sys.exit(f"eco_patch: the solver failed: {(result.stderr or result.stdout)[-500:]}")
+    return {pair for pair, answer in zip(order, answers) if answer == "unsat"}
 
 
 # a register's name without the suffix that synthesis gives its kind
@@ -260,6 +336,7 @@ def main():
         for pin, text in data["funcs"].items():
             if not data["seq"]:
                 FUNCTIONS[(cell, pin)] = compile_function(text)
+                FUNCTION_TEXTS[(cell, pin)] = text
     old = Netlist(args.old, cells)
     new = Netlist(args.new, cells)
     prefix = args.engine + "."
@@ -340,8 +417,7 @@ def main():
     # Nets of the unchanged logic that compute the same function in both
     # netlists are cut points: a copied cone stops there and reads the old,
     # placed and timed net. Only nets outside the engine's cones qualify,
-    # with a signature of both values, and the proof of every cut is the
-    # equivalence check of the finished layout.
+    # with a signature of both values.
     all_sources = set()
     for netlist in (old, new):
         for net in netlist.driver:
@@ -365,24 +441,41 @@ def main():
             old_by_signature[value] = (net, buffered)
 
     # cells of the new cones, shared ones once, down to sources and cut points
-    new_cells = set()
-    cuts = {}
-    for key in changed:
-        stack = [new_ends[key][1]]
-        while stack:
-            net = stack.pop()
-            if net in cuts or new.source_key(net) is not None:
-                continue
-            owner = new.driver[net][0]
-            if owner in new_cells:
-                continue
-            if not new_taint[net] and new_signature[net] in old_by_signature and net != new_ends[key][1]:
-                cuts[net] = old_by_signature[new_signature[net]][0]
-                continue
-            new_cells.add(owner)
-            directions = cells[new.insts[owner][0]]["dirs"]
-            stack.extend(n for p, n in new.insts[owner][1].items() if directions.get(p) == "input")
-    print(f"eco_patch: {len(new_cells)} cells copied, {len(cuts)} cut points on the old logic")
+    # Equal signatures only nominate a cut: a net that differs on a rare
+    # pattern (a wide compare) has the same signature. Each nominee is proved
+    # by the solver; a refused one is copied, and the walk is repeated until
+    # every cut that it takes is proved.
+    proved = set()
+    refused = set()
+    while True:
+        new_cells = set()
+        cuts = {}
+        for key in changed:
+            stack = [new_ends[key][1]]
+            while stack:
+                net = stack.pop()
+                if net in cuts or new.source_key(net) is not None:
+                    continue
+                owner = new.driver[net][0]
+                if owner in new_cells:
+                    continue
+                if not new_taint[net] and new_signature[net] in old_by_signature and net != new_ends[key][1] \
+                        and net not in refused:
+                    cuts[net] = old_by_signature[new_signature[net]][0]
+                    continue
+                new_cells.add(owner)
+                directions = cells[new.insts[owner][0]]["dirs"]
+                stack.extend(n for p, n in new.insts[owner][1].items() if directions.get(p) == "input")
+        nominees = {pair for pair in cuts.items() if pair not in proved}
+        if not nominees:
+            break
+        equal_now = prove_equal(nominees, new, old)
+        proved |= equal_now
+        refused |= {new_net for new_net, _ in nominees - equal_now}
+        print(f"eco_patch: {len(nominees)} cut points put to the solver, {len(equal_now)} proved equal, "
+              f"{len(nominees - equal_now)} refused")
+    print(f"eco_patch: {len(new_cells)} cells copied, {len(cuts)} cut points on the old logic, each proved equal, "
+          f"{len(refused)} nominees refused")
 
     # name the database net behind each source
     def source_ref(key):
@@ -574,6 +667,8 @@ def main():
         "registers_kept": len(kept),
         "registers_added": len(added),
         "registers_removed": len(removed),
+        "cut_points_proved": len(cuts),
+        "cut_points_refused": len(refused),
         "cells_added": len(operations) + len(flops),
         "cells_removed": len(removed_cells),
         "chain_segments": [[len(segment), len(chain)] for segment, chain, _, _ in scan],
