@@ -83,10 +83,14 @@ if {[info procs eco_clock_density] eq ""} {
     }
 }
 
+# setup slack of the start nets, on wires estimated from the placement, to
+# choose the ones whose new loads need a buffer of their own
+estimate_parasitics -placement
+
 # put the new engine in, take the old one out
 global_route -start_incremental
 source $::env(ECO_PATCH)
-puts "eco: [llength $::eco_new_insts] cells added ([dict size $::eco_isolation] isolating start nets), [llength $::eco_removed] removed, [eco_drop_empty_nets] empty nets dropped"
+puts "eco: [llength $::eco_new_insts] cells added ([dict size $::eco_isolation] isolating start nets; [dict size $::eco_direct] start nets with $::eco_isolation_slack ps of setup slack or more loaded directly), [llength $::eco_removed] removed, [eco_drop_empty_nets] empty nets dropped"
 
 # place the new cells only, next to the pins that they drive and read
 eco_seed_placement $::eco_new_insts

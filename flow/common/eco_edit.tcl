@@ -57,7 +57,7 @@ proc eco_net {reference} {
             if {[lsearch -exact $::eco_new_insts $inst] >= 0} {
                 return $net
             }
-            return [eco_isolated $net $inst]
+            return [eco_isolated $net $inst $iterm]
         }
         port {
             # an input port's own net feeds only its buffer, so take the buffer's output
@@ -82,11 +82,27 @@ proc eco_net {reference} {
     error "eco: bad reference $reference"
 }
 
-# New loads on a start net hang on a buffer beside its driver, so that the
-# start net's own load and wire stay as they were timed.
-proc eco_isolated {net driver} {
+# New loads on a start net whose setup slack is under eco_isolation_slack
+# hang on a buffer beside its driver, so that the net's own load and wire
+# stay as they were timed. A net with more slack than that takes them
+# directly: a few more loads and their wire add far less delay than it has
+# to spare, and the repair after the change times it again.
+set ::eco_direct [dict create]
+proc eco_isolated {net driver iterm} {
     set name [$net getName]
+    if {[dict exists $::eco_direct $name]} {
+        return $net
+    }
     if {![dict exists $::eco_isolation $name]} {
+        set pin [get_pins -quiet "[$driver getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] == 1} {
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack >= $::eco_isolation_slack} {
+                dict set ::eco_direct $name 1
+                eco_touch $net
+                return $net
+            }
+        }
         set master [[ord::get_db] findMaster $::eco_isolation_buffer]
         set buffer [odb::dbInst_create [ord::get_db_block] $master "eco_bist_isolation_[dict size $::eco_isolation]"]
         lappend ::eco_new_insts $buffer
