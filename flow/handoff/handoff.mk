@@ -17,9 +17,9 @@ HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF
 handoff_mode = $(basename $*)
 handoff_corner = $(patsubst .%,%,$(suffix $*))
 
-.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-%
+.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0
 
-handoff: handoff-views handoff-checks
+handoff: handoff-views handoff-checks handoff-release-1.0
 
 handoff-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 
@@ -61,6 +61,20 @@ $(HANDOFF)/$(1)/MANIFEST.txt: flow/handoff/manifest.tcl $(HANDOFF)/$(1)/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# the views against those of release 1.0, which its worktree builds
+# The abstracts' outline and pins must be equal; the timing views' figures
+# that moved are listed.
+HANDOFF_1_0 := $(START_BUILD)/handoff
+handoff-release-1.0: handoff-views $(START_BUILD)/umber_srr/final.odb
+	$(MAKE) -C $(START) BUILD=build handoff-views
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for level in $(LEVELS); do \
+		python3 flow/handoff/compare_release.py $$level $(HANDOFF_1_0)/$$level $(HANDOFF)/$$level \
+			$(HANDOFF_CORNERS) > $(HANDOFF_CHECKS)/release-1.0.$$level.txt \
+			|| { cat $(HANDOFF_CHECKS)/release-1.0.$$level.txt; exit 1; }; \
+		cat $(HANDOFF_CHECKS)/release-1.0.$$level.txt; \
+	done
+
 # checks of the views
 handoff-checks: $(foreach level,$(LEVELS),handoff-pins-$(level)) $(foreach corner,$(HANDOFF_CORNERS),handoff-timing-$(corner))
 
@@ -96,6 +110,11 @@ handoff-cases: handoff-views
 		echo "the pin check passed a renamed pin"; exit 1; \
 	else \
 		echo "the pin check failed the renamed pin, as it must"; \
+	fi
+	@if python3 flow/handoff/compare_release.py srr_pipe $(HANDOFF_CASES) $(HANDOFF)/srr_pipe; then \
+		echo "the comparison with the earlier release passed a renamed pin"; exit 1; \
+	else \
+		echo "the comparison with the earlier release failed the renamed pin, as it must"; \
 	fi
 	@tclsh tests/cases/handoff/fault.tcl late_clock $(HANDOFF)/srr_pipe/srr_pipe.slow.lib $(HANDOFF_CASES)/srr_pipe.slow.lib
 	$(call handoff_compare,slow,$(HANDOFF_CASES)/late_clock,$(HANDOFF_CASES)/srr_pipe.slow.lib)
