@@ -179,6 +179,19 @@ def figures(library, path):
     return result
 
 
+def points(values, index):
+    """A table's values by their index point."""
+    if not index:
+        return {(): values[0]} if len(values) == 1 else {}
+    if len(index) == 1:
+        grid = [(first,) for first in index[0]]
+    else:
+        grid = [(first, second) for first in index[0] for second in index[1]]
+    if len(grid) != len(values):
+        sys.exit(f"compare_release: a table has {len(values)} values on {len(grid)} index points")
+    return dict(zip(grid, values))
+
+
 def describe(key):
     if key[0] == "cell":
         return key[1]
@@ -214,6 +227,8 @@ def compare_liberty(level, corner, old, new):
     only_old = [key for key in old_figures if key not in new_figures]
     only_new = [key for key in new_figures if key not in old_figures]
     moved = []
+    new_axes = []
+    unshared = []
     equal = 0
     for key in old_figures:
         if key not in new_figures or key[-1] == "index":
@@ -221,17 +236,32 @@ def compare_liberty(level, corner, old, new):
         before = old_figures[key]
         after = new_figures[key]
         index_key = key + ("index",)
-        if len(before) != len(after) or old_figures.get(index_key) != new_figures.get(index_key):
-            moved.append((float("inf"), key, "table axes changed"))
-            continue
+        if old_figures.get(index_key) != new_figures.get(index_key):
+            # The load index follows each pin's driver and load, so a table
+            # can come on new index values: only the points that both
+            # tables share are compared.
+            new_axes.append(key)
+            before_points = points(before, old_figures[index_key])
+            after_points = points(after, new_figures[index_key])
+            shared = sorted(set(before_points) & set(after_points))
+            if not shared:
+                unshared.append(key)
+                continue
+            before = [before_points[point] for point in shared]
+            after = [after_points[point] for point in shared]
+        elif len(before) != len(after):
+            sys.exit(f"compare_release: a table of {describe(key)} has a different size on equal index values")
         deltas = [b - a for a, b in zip(before, after)]
         largest = max(deltas, key=abs)
         if largest == 0:
             equal += 1
         else:
             moved.append((abs(largest), key, f"{largest:+.4g} at most"))
-    print(f"compare_release: {level} {corner} timing view: {equal} figures equal, {len(moved)} moved, "
-          f"{len(only_old)} gone, {len(only_new)} new")
+    large = sum(1 for size, key, _ in moved if size > 1.0)
+    print(f"compare_release: {level} {corner} timing view: {equal} figures equal, {len(moved)} moved "
+          f"({large} of them by more than 1 unit of the view: ps, fF or pW), {len(only_old)} gone, "
+          f"{len(only_new)} new; {len(new_axes)} tables on new index values, compared where their points "
+          f"coincide, {len(unshared)} of them without a shared point")
     for name in ("area", "cell_leakage_power"):
         before = old_figures[("cell", name)][0]
         after = new_figures[("cell", name)][0]
