@@ -94,6 +94,7 @@ puts "eco: [llength $::eco_new_insts] cells added ([dict size $::eco_isolation] 
 
 # place the new cells only, next to the pins that they drive and read
 eco_seed_placement $::eco_new_insts
+eco_clock_leaves $eco_leaf_gain
 eco_hold $start_state
 detailed_placement
 

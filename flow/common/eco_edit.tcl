@@ -137,16 +137,103 @@ proc eco_cell {name master pins} {
 # the flop whose clock and scan enable the new flops share
 proc eco_clock_from {name} {
     set ::eco_clock_reference [eco_inst $name]
+    set ::eco_clock_net [[$::eco_clock_reference findITerm CLK] getNet]
+    set ::eco_clock_location [$::eco_clock_reference getLocation]
 }
 
 # a new flop of the engine, clocked beside the old ones
+set ::eco_new_flops {}
 proc eco_flop {name master pins} {
     set inst [eco_cell $name $master $pins]
+    lappend ::eco_new_flops $inst
     foreach pin {CLK SE} {
         set net [[$::eco_clock_reference findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
         eco_touch $net
     }
+}
+
+# the net at the head of the buffers that drive a clock net: a clock gate's
+# or mux's output, or a port's net
+proc eco_clock_root {net} {
+    set seen 0
+    while {$seen < 64} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match "BUF*" [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+        incr seen
+    }
+    error "eco: no root found above a clock net"
+}
+
+# Each new flop takes its clock from the nearest leaf buffer of the
+# reference flop's clock tree, and each leaf takes at most $gain new flops,
+# so that no leaf's load and wire grow far beyond what the clock tree was
+# built with, and no clock buffer is added.
+proc eco_clock_leaves {gain} {
+    set root [eco_clock_root $::eco_clock_net]
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![string match "BUF*" [[$inst getMaster] getName]]} {
+            continue
+        }
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$sinks > 0 && [eco_clock_root $net] eq $root} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $net $x $y]
+        }
+    }
+    if {[llength $leaves] == 0} {
+        puts "eco: the reference flop's clock has no leaf buffer; the new flops stay on its net"
+        return
+    }
+    set taken [dict create]
+    foreach flop $::eco_new_flops {
+        lassign [$flop getLocation] fx fy
+        set ranked [lsort -real -index 0 [lmap leaf $leaves {
+            lassign $leaf net x y
+            list [expr {abs($x - $fx) + abs($y - $fy)}] $net
+        }]]
+        foreach candidate $ranked {
+            set net [lindex $candidate 1]
+            set name [$net getName]
+            if {![dict exists $taken $name]} {
+                dict set taken $name 0
+            }
+            if {[dict get $taken $name] < $gain} {
+                dict incr taken $name
+                set iterm [$flop findITerm CLK]
+                eco_touch [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+                eco_touch $net
+                break
+            }
+        }
+    }
+    set used 0
+    foreach {name count} $taken {
+        if {$count > 0} {
+            incr used
+        }
+    }
+    puts "eco: [llength $::eco_new_flops] new flops clocked from $used leaves of [llength $leaves] under [$root getName], at most $gain each"
 }
 
 # drive an old pin from the new logic
@@ -258,7 +345,7 @@ proc eco_seed_placement {insts} {
             continue
         }
         if {![dict exists $placed $inst]} {
-            lassign [$::eco_clock_reference getLocation] x y
+            lassign $::eco_clock_location x y
             $inst setLocation $x $y
         }
         $inst setPlacementStatus PLACED

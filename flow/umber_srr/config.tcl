@@ -82,6 +82,8 @@ set eco_setup_margin 5
 # buffer; the few loads of a changed cone add some tens of ps at most to a
 # weak driver at SS.
 set eco_isolation_slack 60
+# new flops that one leaf of the engine's clock tree may take
+set eco_leaf_gain 2
 set eco_hold_margin 5
 
 # fill, with plain fillers alone, since decap cells added after routing can
