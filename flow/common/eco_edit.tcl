@@ -153,31 +153,34 @@ proc eco_flop {name master pins} {
     }
 }
 
-# the net at the head of the buffers that drive a clock net: a clock gate's
-# or mux's output, or a port's net
+# the net at the head of the buffers that drive a clock net (a clock gate's
+# or mux's output, or a port's net), and the number of buffers between them
 proc eco_clock_root {net} {
-    set seen 0
-    while {$seen < 64} {
+    set depth 0
+    while {$depth < 64} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || $driver eq ""} {
-            return $net
+            return [list $net $depth]
         }
         set inst [$driver getInst]
         if {![string match "BUF*" [[$inst getMaster] getName]]} {
-            return $net
+            return [list $net $depth]
         }
         set net [[$inst findITerm A] getNet]
-        incr seen
+        incr depth
     }
     error "eco: no root found above a clock net"
 }
 
-# Each new flop takes its clock from the nearest leaf buffer of the
-# reference flop's clock tree, and each leaf takes at most $gain new flops,
-# so that no leaf's load and wire grow far beyond what the clock tree was
-# built with, and no clock buffer is added.
+# Each new flop takes its clock from the nearest leaf of the reference
+# flop's clock tree: a buffer's net that clocks only flops, under the same
+# root and as many buffers deep as the reference flop's own leaf, so that
+# its clock arrives with the reference's. A net that also feeds clock gates
+# or buffers lies higher in the tree and is no leaf. Each leaf takes at most
+# $gain new flops, so that no leaf's load and wire grow far beyond what the
+# clock tree was built with, and no clock buffer is added.
 proc eco_clock_leaves {gain} {
-    set root [eco_clock_root $::eco_clock_net]
+    lassign [eco_clock_root $::eco_clock_net] root depth
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
         set driver [$net getFirstOutput]
@@ -188,13 +191,23 @@ proc eco_clock_leaves {gain} {
         if {![string match "BUF*" [[$inst getMaster] getName]]} {
             continue
         }
-        set sinks 0
+        set flops 0
+        set others 0
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                incr sinks
+            if {$iterm eq $driver} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match "ICG*" [$master getName]]} {
+                incr flops
+            } else {
+                incr others
             }
         }
-        if {$sinks > 0 && [eco_clock_root $net] eq $root} {
+        if {$flops == 0 || $others > 0} {
+            continue
+        }
+        if {[eco_clock_root $net] eq [list $root $depth]} {
             lassign [$inst getLocation] x y
             lappend leaves [list $net $x $y]
         }
@@ -233,7 +246,7 @@ proc eco_clock_leaves {gain} {
             incr used
         }
     }
-    puts "eco: [llength $::eco_new_flops] new flops clocked from $used leaves of [llength $leaves] under [$root getName], at most $gain each"
+    puts "eco: [llength $::eco_new_flops] new flops clocked from $used leaves of [llength $leaves] that lie $depth buffers under [$root getName], at most $gain each"
 }
 
 # drive an old pin from the new logic
