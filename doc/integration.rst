@@ -10,9 +10,12 @@ its supply through bumps over its whole area. The ports, formats and rules are
 in the interface specification, and the budgets are derived in the design
 plan.
 
-Each figure below names the run that it comes from. Run umber_srr-14 is the
-closing run: both levels rebuilt from a clean checkout at commit 263b797 and
-signed off whole, with the project's own checks.
+Each figure below names the run that it comes from. Run umber_srr-16 is the
+closing run of release 1.1: both levels rebuilt from a clean checkout at
+commit 0b2da28 and signed off whole, with the project's own checks. Run
+umber_srr-14 is that of release 1.0 (commit 263b797); its figures of the
+outline, pins, bumps and channels stand for 1.1, whose change kept them
+(sign-off ``frozen``).
 
 
 Outline and pins
@@ -88,18 +91,21 @@ chip grid comes on top of the block's own.
    ======================================  ==================  ===================  =======================================
    Figure                                  Virus power         1.25 x virus power   Source
    ======================================  ==================  ===================  =======================================
-   Current per rail                        159.5 mA            199.4 mA             run umber_srr-14
-   Current per bump, mean                  7.98 mA             9.97 mA              run umber_srr-14
-   Current at the busiest VDD bump         16.2 mA             20.3 mA              run umber_srr-14, estimate (below)
-   Current at the busiest VSS bump         17.8 mA             22.2 mA              run umber_srr-14, estimate (below)
-   Drop in the top, VDD / VSS              1.12% / 0.98%       1.40% / 1.22%        run umber_srr-14
-   Drop in a pipe, VDD / VSS               0.35% / 0.36%       0.44% / 0.45%        run umber_srr-14
-   Drop from bump to cell, worst rail      1.58%               1.97%                run umber_srr-14
+   Current per rail                        160.6 mA            200.8 mA             run umber_srr-16
+   Current per bump, mean                  8.03 mA             10.04 mA             run umber_srr-16
+   Current at the busiest VDD bump         16.3 mA             20.4 mA              run umber_srr-16, estimate (below)
+   Current at the busiest VSS bump         17.9 mA             22.4 mA              run umber_srr-16, estimate (below)
+   Drop in the top, VDD / VSS              1.12% / 1.09%       1.40% / 1.37%        run umber_srr-16
+   Drop in a pipe, VDD / VSS               0.34% / 0.29%       0.43% / 0.36%        run umber_srr-16
+   Drop from bump to cell, worst rail      1.27%               1.59%                run umber_srr-16, estimate (below)
    ======================================  ==================  ===================  =======================================
 
 The busiest bumps are the VDD bump at (159.2, 69.7) um, over pipe 3, and the
 VSS bump at (159.2, 319.7) um, over pipe 0. The worst drop from bump to cell
-is a pipe's VSS pins in the top (8.54 mV) and the pipe's own worst (2.50 mV). Their currents are estimates,
+is a pipe's VSS pins in the top (6.87 mV) and the pipe's own worst on that
+rail (2.04 mV), added as if they lay under one another, which overstates
+it. (Release 1.0's notes gave 1.97%, with the top's share scaled by 1.25
+twice; counted once, 1.0's figures give 1.67%.) Their currents are estimates,
 because ``scripts/bump_current.py`` gives each cell's current to the nearest
 bump of its rail, with each pipe's current spread over its own cells, whereas
 the grid shares the current between neighbouring bumps.
@@ -307,10 +313,27 @@ Memory BIST
 The interface specification bounds ``mbist_done`` at 11,520 to 11,660
 cycles. Release 1.0 took 2,568 cycles (run umber_srr-14), so a test program
 that waits a fixed time must wait about 11.6 us at 1.0 GHz instead of 2.6 us.
-STATUS, the pins and their meaning are unchanged. Release 1.1 changes the
-netlists, parasitics and Liberty views of both levels, which you must take
-again, while the LEF abstracts' outline and pins stay as they were. The block
-takes no quads or updates in bist mode.
+STATUS, the pins and their meaning are unchanged. The block takes no quads
+or updates in bist mode.
+
+What release 1.1 changes for the 48 copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Test time: ``mbist_done`` rises 11,528 cycles after ``trst_n`` is
+  released, against 2,568 in release 1.0. A test program that waits a fixed
+  time waits about 11.6 us at 1.0 GHz.
+* Test result: STATUS and ``mbist_fail`` mean what they meant; they now also
+  report a coupling fault between neighbouring words of a pipe bank, the
+  decoder fault that joins them, and a coupling fault inside a word.
+* Views to take again: the GDS, both netlists, the parasitics, the Liberty
+  views at all three corners and the constraints of both levels. The LEF
+  abstracts are unchanged: ``make handoff`` compares them with release
+  1.0's and requires the outline and every pin to be equal. The Liberty
+  figures that moved are the clock-to-output and setup arcs of the pins
+  that the engines and their repair touch, and the leakage (run
+  umber_srr-16 lists them).
+* Placement, pins, supplies and bumps do not change, so a floorplan built on
+  release 1.0 stands.
 
 
 Power
@@ -321,8 +344,8 @@ Power
    ======  ===============  =========================================================  ================
    Mode    Workload         Power                                                      Source
    ======  ===============  =========================================================  ================
-   func    Virus run        111.6 mW, of which 21.9 mW in each pipe, 16.5 mW in the    run umber_srr-14
-                            store memories and 7.6 mW in the top's own cells
+   func    Virus run        112.4 mW, of which 22.0 mW in each pipe, 16.5 mW in the    run umber_srr-16
+                            store memories and 7.9 mW in the top's own cells
    func    Typical load     Not measured
    shift   Not measured
    bist    Not measured

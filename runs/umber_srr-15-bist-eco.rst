@@ -6,7 +6,9 @@ section Memory BIST). The change enters the routed layouts of release 1.0,
 commit 263b797, which ``make release-1.0`` builds again in a worktree under
 ``build/``; the rebuilt layouts of both levels were bit-identical to those of
 the 1.0 closing run. Pipe figures below are from the working build of commit 35909e8; top figures are from the build of commit e41ef25,
-on the pipe views of that commit.
+on the pipe views of that commit. Run 16 found four more faults of this
+stage in whole sign-off runs and own checks, mended them, and its closing
+figures supersede those below.
 
 How the change is made
 ----------------------

@@ -21,72 +21,72 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Release 1.1 is in progress on main and is not signed off. It replaces both
-memory test engines, so that no fault between neighbouring words and no
-coupling fault inside a word escapes (interface specification, section
-Memory BIST; review rows T1 and T2), and enters both 1.0 layouts as an
-engineering change: `make release-1.0` rebuilds the layouts of commit
-263b797 in a worktree, and each level's `bist` stage changes the engine on
-them with every other cell in place
-([runs/umber_srr-15-bist-eco.rst](runs/umber_srr-15-bist-eco.rst)).
+Release 1.1 is commit 0b2da28 and is signed off. It replaces both memory
+test engines, so that no coupling fault between neighbouring words, no
+decoder fault that joins them and no coupling fault inside a word escapes
+(interface specification, section Memory BIST; review rows T1 and T2), and
+enters both 1.0 layouts as an engineering change: `make release-1.0`
+rebuilds the layouts of commit 263b797 in a worktree, and each level's
+`bist` stage changes the engine on them with every other cell kept in its
+place and master. From a clean checkout of 0b2da28 into an empty `build/`,
+`make signoff` gave SIGNOFF PASS at both levels, with `frozen` and `equiv`
+passing, and every own check passing; `make handoff` built and checked the
+views and found both abstracts equal to release 1.0's; and `signoff run
+--release` passed at both levels
+([runs/umber_srr-16-release-1.1.rst](runs/umber_srr-16-release-1.1.rst)).
+Nothing is open in `signoff/pending`.
 
-Closed for 1.1: the specification and review rows, the RTL of both engines,
-the bench's `bist` run with 32 injected faults (all caught; the 1.0 engines
-miss 18 of them; run umber_srr-15), the netlist BIST check with a neighbouring-word and two
-in-word faults, mutants and coverage at both levels, and the ECO stage of
-both levels with the sign-off `frozen` section (the pipe's `frozen` check
-passes: 1,897 cells added, 888 removed, none resized or moved, 3,940 nets
-rerouted; run umber_srr-15 on commit 35909e8). Open for
-1.1: the whole sign-off runs of both levels, the own checks on the changed
-layouts, the closing run from a clean checkout, the hand-off views and the
-release runs. Known miss so far, listed in `signoff/pending`: the pipe's utilization is
-54.55% against 53.0 +- 1.5% after the change (run umber_srr-15, commit
-35909e8). Until a whole run of 1.1 is recorded, `runs/signoff.csv` holds
-1.0's figures, so sign-off's `record` check will fail on 1.1. The pipe's first whole sign-off run of 1.1 found an
-undriven scan input on a new flop, where the old chain ran through an
-inverter that the change swept; the stitch now follows such links, and the
-pipe's `structure` and `frozen` checks pass (run umber_srr-15).
+The table's figures all come from that closing run (run umber_srr-16,
+commit 0b2da28); the 1.0 figures beside them come from run umber_srr-14,
+commit 263b797.
 
-The table below holds release 1.0's figures. They all come from one closing
-run, `make signoff` from a clean checkout of commit 263b797 into an empty
-`build/` ([runs/umber_srr-14-closure.rst](runs/umber_srr-14-closure.rst)),
-at which both levels gave SIGNOFF PASS with every own check passing.
+| target | limit | 1.1 measured | 1.0 | source |
+|---|---|---|---|---|
+| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | pipe +39.9 ps; top +77.0 ps (bist); flat +40.0 ps | +59.2; +63.0; +59.2 ps | sign-off runs, `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +9.8 ps; top +12.4 ps; flat +11.3 ps (FF) | +10.2; +12.4; +11.6 ps | sign-off runs, `make flat-timing` |
+| latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | the same | bench `+test=virus` |
+| throughput, bilinear | 1 quad a cycle a pipe | 1.000 | the same | bench `+test=virus` |
+| trilinear | 2 cycles a quad | 2.000 | the same | bench `+test=trilinear` |
+| pipe size | about 24,000 cells | 24,281 cells at synthesis | 24,152 | pipe sign-off |
+| top size, own logic | about 16,000 cells | 8,002 cells at synthesis (the plan's function needs no more) | 7,360 | top sign-off |
+| die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (frozen outlines) | the same | sign-off goals, `frozen` |
+| partition utilization | 53% (+- 1.5) | 54.29% routed (cells and memories over the core) | 53.54% | `make check-utilization-srr_pipe` |
+| channels between partitions | 12 um at most | 11.77 to 11.88 um (outlines and places kept) | 11.77 to 11.88 um | `make check-channels` |
+| SLVT share | 35% of cells at most | 0% (R and L flavours only) | 0% | `make check-vt-share-*` |
+| scan chains | 300 flops at most | pipe 32 chains of 191 to 206 flops; top 144 chains of 31 to 206 | pipe 191 to 204 | `make netlist-scan-umber_srr` |
+| skew across the hierarchy | 100 ps | 64.0 ps at SS, 43.7 ps at FF | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
+| clock-path transition | 100 ps in every mode | flat top 83.0 ps at SS, 61.6 ps at FF; pipe 75.8 ps at SS | flat top 78.5 ps and 60.1 ps; pipe 75.8 ps | `make clock-slew` |
+| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square of the flat die and of the pipe; the change added none | 8 | `make check-clock-density-*` |
+| static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.34%, top 1.12% at virus power; 1.59% from bump to pipe cell at 1.25 times (estimate) | 0.36%, 1.12%; see below | sign-off `ir`, `scripts/bump_current.py` |
+| memory BIST on all 20 SRAMs | passes in netlist simulation | passes in 11,528 cycles; fails, as it must, on a neighbouring-word fault in a pipe bank and in-word faults in a pipe bank and a store memory; 32 injected faults each caught in RTL | 2,568 cycles, 9 faults | `make netlist-bist-umber_srr`, bench `+test=bist` |
+| full scan | every chain shifts | 32 pipe and 144 top chains shift in netlist simulation | the same | `make netlist-scan-umber_srr` |
+| four-state reset | no control output unknown after reset | passes at both levels | the same | `make netlist-reset-*` |
+| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20 | 29, 19; 26, 16 | sign-off `mutants` |
+| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | the same | sign-off `coverage` |
+| DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | the same | sign-off `drc`, `lvs` |
+| the change kept the 1.0 layout | ports, pins, pin order, outline and placement kept | pass at both levels: pipe 1,539 cells added, 888 removed, 0 resized or moved, 3,459 nets rerouted; top 4,005 added, 1,526 removed, 0 resized or moved, 8,224 nets rerouted | (1.0 is the start) | sign-off `frozen` |
 
-| target | limit | measured | source |
-|---|---|---|---|
-| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | pipe +59.2 ps; top +63.0 ps (bist); flat +59.2 ps | sign-off runs, `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +10.2 ps; top +12.4 ps; flat +11.6 ps (FF) | sign-off runs, `make flat-timing` |
-| latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | bench `+test=virus` |
-| throughput, bilinear | 1 quad a cycle a pipe | 1.000 | bench `+test=virus` |
-| trilinear | 2 cycles a quad | 2.000 | bench `+test=trilinear` |
-| pipe size | about 24,000 cells | 24,152 cells at synthesis (miss queue depth 32) | pipe sign-off |
-| top size, own logic | about 16,000 cells | 7,360 cells at synthesis (the plan's function needs no more) | top sign-off |
-| die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (frozen outlines) | sign-off goals |
-| partition utilization | 53% | 53.54% routed (cells and memories over the core) | `make check-utilization-srr_pipe` |
-| channels between partitions | 12 um at most | 11.77 to 11.88 um | `make check-channels` |
-| SLVT share | 35% of cells at most | 0% (R and L flavours only) | `make check-vt-share-*` |
-| scan chains | 300 flops at most | pipe 32 chains of 191 to 204 flops; top 144 chains | `make netlist-scan-umber_srr` |
-| skew across the hierarchy | 100 ps | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
-| clock-path transition | 100 ps in every mode | flat top 78.5 ps at SS, 60.1 ps at FF; pipe 75.8 ps at SS | `make clock-slew` |
-| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square of the flat die and of the pipe | `make check-clock-density-*` |
-| static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.36%, top 1.12% at virus power; 1.97% from bump to pipe cell at 1.25 times (estimate) | sign-off `ir`, [runs/umber_srr-13-ir-window.rst](runs/umber_srr-13-ir-window.rst) |
-| memory BIST on all 20 SRAMs | passes in netlist simulation | passes, 2,568 cycles; nine injected faults each reported in RTL | `make netlist-bist-umber_srr`, bench `+test=bist` |
-| full scan | every chain shifts | 32 pipe and 144 top chains shift in netlist simulation | `make netlist-scan-umber_srr` |
-| four-state reset | no control output unknown after reset | passes at both levels | `make netlist-reset-*` |
-| mutants | 85% of 30, 70% of 20 in control | pipe 29 of 30, 19 of 20; top 26 of 30, 16 of 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | sign-off `coverage` |
-| DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | sign-off `drc`, `lvs` |
-
-Power (pipe 21.9 mW, whole block 111.6 mW over the steady virus window),
+Power (pipe 22.0 mW, whole block 112.4 mW over the steady virus window),
 IR drop and the timing of paths into and out of the memories rest on the
-memories' abstract, typical-only views and are estimates.
+memories' abstract, typical-only views and are estimates. The 1.0 record
+gave the drop from bump to pipe cell as 1.97%; it added the top's drop at
+1.25 times the power to the pipe's at the virus power and then scaled the
+sum by 1.25 again. Counted once, 1.0's own figures give 1.67%, and 1.1's
+give 1.59%.
 
-Closed in release 1.0: the specification and its reviews, the protocol
-models, the RTL and its testbench, constraints by mode, both levels routed to
-GDS and signed off, the hand-off views with their checks, equivalence, the
-netlist checks, flat timing, skew and clock-path transition across the
-hierarchy, clock cells per square on the flat die, and IR drop on the
-windowed virus load. Known limitations are listed under Release 1.0.
+Closed in release 1.1: the new BIST algorithm in the specification and the
+review rows, both engines' RTL, the bench's `bist` run with 32 injected
+faults (all caught; the 1.0 engines miss 18), the netlist BIST check with
+its three faults, mutants and coverage at both levels, the change as a
+scripted stage of each level on the 1.0 layouts with the sign-off `frozen`
+section, the closing run, the hand-off views with their comparison to
+1.0's, and the release runs. Closed in release 1.0: the specification and
+its reviews, the protocol models, the RTL and its testbench, constraints by
+mode, both levels routed to GDS and signed off, the hand-off views with
+their checks, equivalence, the netlist checks, flat timing, skew and
+clock-path transition across the hierarchy, clock cells per square on the
+flat die, and IR drop on the windowed virus load. Known limitations are
+listed under Release 1.1.
 
 ## Using the repository
 
@@ -102,7 +102,7 @@ that each one runs. `make` with no target places the pipe.
 | `make bist-srr_pipe`, `make gds-umber_srr` | a level's memory test change on its 1.0 layout, or the level to GDS through that change |
 | `make frozen-exceptions` | each level's sign-off `frozen` section, written from its change |
 | `make signoff` | both levels rebuilt to GDS, a whole sign-off run of each, and every own check: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures |
-| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`, with their manifest and checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/LEVEL/`, with their manifest and checks, and their comparison with release 1.0's views, which it builds in the worktree |
 | `make model` | the protocol models (needs the `rumur` package), outside CI |
 | `signoff run signoff/srr_pipe.toml` | the whole sign-off of one level |
 
@@ -110,6 +110,56 @@ that each one runs. `make` with no target places the pipe.
 the content of its inputs changes. Run records and the table of runs are in
 [runs/](runs/), and the IR maps before and after the closure in
 `runs/*-ir-before.png` and `runs/*-ir.png`.
+
+## Release 1.1
+
+Release 1.1 is commit 0b2da28, signed off by the closing run of
+[runs/umber_srr-16-release-1.1.rst](runs/umber_srr-16-release-1.1.rst):
+`make signoff` from a clean checkout, then `make handoff handoff-cases`,
+then `signoff run signoff/LEVEL.toml --release` at both levels.
+
+What 1.1 changed:
+
+- Both memory test engines: March C- on all-zero data, then one element a
+  column background (six for the pipe's 64-bit words, seven for the
+  store's 128-bit words), one operation a cycle. `mbist_done` rises 11,528
+  cycles after reset instead of 2,568; the pins, STATUS and their meaning
+  are as they were. Nothing else in the RTL changed.
+- The layouts, by an engineering change on those of 1.0 at each level:
+  outline, pins, pin order and the place and master of every cell that
+  stayed are kept (sign-off `frozen`), the removed engine cells are the
+  generated exceptions in `signoff/LEVEL.frozen.toml`, and the final
+  netlists are proved against the resynthesised netlists and the RTL
+  (`equiv`, `rtl`). The change stage proves each point where new logic
+  reuses old logic with the z3 solver, loads start nets that have setup
+  slack to spare directly, and clocks the new flops from leaves of the
+  engine's clock tree at the old flops' depth, adding no clock buffer.
+- The hand-off views: GDS, netlists, parasitics, Liberty and constraints
+  of both levels are new; the abstracts are equal to 1.0's, as `make
+  handoff` checks. [doc/integration.rst](doc/integration.rst) says what
+  changes for the block's copies.
+
+Known limitations:
+
+- The memories have abstract, typical-only views, so power, IR drop, the
+  Liberty views and the timing of memory paths are estimates.
+- The kit has one set of extraction rules, so SS and FF share their
+  parasitics and one parasitics file serves every corner of the views.
+- The pipe's setup slack fell from +59.2 to +39.9 ps: a bank read register
+  on its worst path now also drives the new engine's compare, directly,
+  which kept the pipe's utilization within its band (54.29% of 53.0
+  +- 1.5%). The pipe's hold slack is +9.8 ps (1.0: +10.2 ps).
+- The top's change adds 4,005 cells for the engine's 1,396, mostly hold
+  buffers that the repair pads narrow endpoints with; its power rose by
+  0.8 mW.
+- Seven mutants survive: the pipe's 91 and the top's 8, 12, 13, 21, 99 and
+  107, argued equivalent or outside the specification by reading the RTL
+  (runs 12 and 15); no formal proof was run for them.
+- The bench does not time a pipe engine alone (its 5,120 cycles are not
+  seen at the top's ports), and its memory models force a coupling victim
+  to a value but do not invert it.
+- The top's own logic is 8,002 cells against the requirements' estimate
+  of 16,000; nothing was added to reach a size.
 
 ## Release 1.0
 
@@ -134,6 +184,9 @@ Known limitations:
   and a decoder fault that joins them. The store engine finds both. Both
   engines miss a coupling fault inside a word whose victim is forced to the
   value being written. Release 1.1 removes both misses.
+- The record of the closing run gave the drop from bump to pipe cell as
+  1.97% at 1.25 times the power; it scaled the top's share twice, and the
+  figure counted once is 1.67%.
 - The kit has one set of extraction rules, so SS and FF share their
   parasitics and one parasitics file serves every corner of the views.
 - Ten mutants survive: the pipe's 30 and 91 and the top's 7, 10, 11, 21,
@@ -142,5 +195,6 @@ Known limitations:
 - The top's own logic is 7,360 cells against the requirements' estimate
   of 16,000; nothing was added to reach a size.
 
-To rebuild, link `build/` to an empty folder and run `make signoff` and then
-`make handoff`.
+To rebuild release 1.0 alone, check out 263b797, link `build/` to an empty
+folder and run `make signoff` and then `make handoff`; on later commits
+`make release-1.0` rebuilds its layouts in a worktree.
