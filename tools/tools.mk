@@ -19,20 +19,25 @@ SYNTH_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(VT_FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # synthesis of a level
-$(BUILD)/%/synth.v: $(BUILD)/%/synth.digest
-	@echo "synthesis: $*"
-	SYNTH_TOP=$* \
-	SYNTH_SOURCES="$($*_RTL)" \
-	SYNTH_SDC=$($*_SDC) \
-	SYNTH_BLACKBOXES="$($*_BLACKBOXES)" \
+# $(1) level, $(2) sources, $(3) its build folder, $(4) its memory views
+define synthesize
+	@echo "synthesis: $(3)"
+	SYNTH_TOP=$(1) \
+	SYNTH_SOURCES="$(2)" \
+	SYNTH_SDC=$($(1)_SDC) \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" \
-	SYNTH_MACRO_LIBS="$(foreach macro,$($*_MACROS),$(VIEWS)/$(macro).lib)" \
-	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach macro,$($*_MACROS),$(PLATFORM)/lef/$(macro).lef)" \
+	SYNTH_MACRO_LIBS="$(foreach macro,$($(1)_MACROS),$(4)/$(macro).lib)" \
+	SYNTH_LEFS="$(SYNTH_LEFS) $(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef)" \
 	SYNTH_THREADS=$(THREADS) \
-	SYNTH_REPORTS=$(BUILD)/$*/synth \
-	SYNTH_NETLIST=$@ \
-	$(GATESYN) tools/synth.tcl > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
-	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$*/synth.log
+	SYNTH_REPORTS=$(3)/synth \
+	SYNTH_NETLIST=$(3)/synth.v \
+	$(GATESYN) tools/synth.tcl > $(3)/synth.log 2>&1 || { tail -20 $(3)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(3)/synth.log
+endef
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.digest
+	$(call synthesize,$*,$($*_RTL),$(BUILD)/$*,$(VIEWS))
 
 # layout stages of a level, each in a fresh session of the router
 LAYOUT = TOOL_HOOKS=tools/hooks.tcl $(LAYPNR) -exit -no_init -threads $(THREADS)
@@ -67,12 +72,6 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/eco.digest
 	@echo "routed ECO: $*"
 	$(LAYOUT) -log $(BUILD)/$*/eco.log flow/$*/eco.tcl > /dev/null
 	@cat $(BUILD)/$*/reports/eco.summary.txt
-
-$(BUILD)/%/bist.odb: $(BUILD)/%/bist_patch.tcl
-	@echo "memory test change on the released layout: $*"
-	ECO_START=$(START_BUILD)/$*/final.odb ECO_PATCH=$< $(LAYOUT) -log $(BUILD)/$*/bist.log flow/$*/bist.tcl > /dev/null \
-		|| { grep '^eco' $(BUILD)/$*/bist.log; exit 1; }
-	@cat $(BUILD)/$*/reports/bist.summary.txt
 
 $(BUILD)/%/final.odb: $(BUILD)/%/final.digest
 	@echo "fill and final database: $*"
