@@ -29,7 +29,7 @@ LEVELS := srr_pipe umber_srr
 # the pipe's stage whose views the top reads
 BLOCK_VIEW_STAGE := final
 
-.PHONY: all synth-% floorplan-% place-% clock-% groute-% route-% eco-% final-% gds-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views bist-% FORCE
+.PHONY: all synth-% floorplan-% place-% clock-% groute-% route-% eco-% final-% gds-% ci-flow ci-checks-case equiv-% early-% check-floorplan check-floorplan-case views FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -91,48 +91,7 @@ $(BUILD)/%/eco.digest: $(BUILD)/%/route.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/eco.tcl flow/common/clock_cells.tcl)
 
-# Release 1.1 is an engineering change of the memory test engines on the
-# routed layouts of release 1.0, which are built again from that commit in a
-# worktree of their own.
-RELEASE_1_0 := 263b797
-START := $(BUILD)/release-1.0
-START_BUILD := $(START)/build
-.PHONY: release-1.0
-release-1.0: $(START_BUILD)/umber_srr/final.odb
-$(START_BUILD)/umber_srr/final.odb:
-	@echo "release 1.0 layouts: commit $(RELEASE_1_0)"
-	@[ -d $(START) ] || git worktree add --detach $(START) $(RELEASE_1_0)
-	$(MAKE) -C $(START) BUILD=build final-umber_srr
-$(START_BUILD)/srr_pipe/final.odb: $(START_BUILD)/umber_srr/final.odb ;
-
-# the changed engine of each level, and the Liberty that the patch reads
-srr_pipe_ENGINE := u_pipe_bist
-umber_srr_ENGINE := u_residency_store.u_bist
-patch_libraries = $(SYNTH_LIBS) $(filter %.lib,$(foreach macro,$($(1)_MACROS),$(VIEWS)/$(macro).lib) \
-	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).slow.lib))
-
-$(BUILD)/srr_pipe/bist.digest: $(START_BUILD)/srr_pipe/final.odb
-$(BUILD)/umber_srr/bist.digest: $(START_BUILD)/umber_srr/final.odb $(umber_srr_VIEWS)
-$(BUILD)/%/bist.digest: $(BUILD)/%/synth.v FORCE
-	$(call digest,$< $(START_BUILD)/$*/final.v $(START_BUILD)/$*/final.def $($*_SDC) $($*_FLOW_INPUTS) \
-		$(call level_views,$*) $(FLOW_COMMON) flow/$*/config.tcl flow/$*/bist.tcl flow/common/bist_eco.tcl \
-		flow/common/eco_edit.tcl flow/common/eco_patch.py flow/common/clock_cells.tcl)
-
-# database edits of the change, from the released and the new netlist
-$(BUILD)/%/bist_patch.tcl: $(BUILD)/%/bist.digest
-	@echo "engine change: $*"
-	python3 flow/common/eco_patch.py --old $(START_BUILD)/$*/final.v --new $(BUILD)/$*/synth.v \
-		--engine $($*_ENGINE) --liberty $(call patch_libraries,$*) --tcl $@ --summary $(BUILD)/$*/bist_patch.json
-
-# the frozen section of each level's sign-off, with the cells that the change
-# removed
-.PHONY: frozen-exceptions
-frozen-exceptions: $(BUILD)/srr_pipe/bist.odb $(BUILD)/umber_srr/bist.odb
-	for level in srr_pipe umber_srr; do \
-		python3 scripts/frozen_exceptions.py $$level $(BUILD)/$$level/bist_patch.json signoff/$$level.frozen.toml || exit 1; \
-	done
-
-$(BUILD)/%/final.digest: $(BUILD)/%/bist.odb FORCE
+$(BUILD)/%/final.digest: $(BUILD)/%/eco.odb FORCE
 	$(call digest,$< $($*_SDC) $($*_FLOW_INPUTS) $(call level_views,$*) $(FLOW_COMMON) \
 		flow/$*/config.tcl flow/$*/final.tcl flow/common/clock_cells.tcl)
 
@@ -144,15 +103,21 @@ GDS_EMPTY := fake.*
 level_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
-	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).lef)
+	$(foreach block,$($(1)_BLACKBOXES),$(2)/$(block).lef)
+
+# $(1) level, $(2) its build folder, $(3) the views of its blocks, $(4) the
+# layouts of its blocks
+define stream_gds
+	@echo "layout stream: $(2)"
+	klayout -zz -r flow/common/stream_gds.py -rd design=$(2)/final.def -rd stream=$(2)/final.gds \
+		-rd technology=$(GDS_TECH) -rd lefs="$(call level_lefs,$(1),$(3))" \
+		-rd cells="$(4) $(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(2)/gds.log 2>&1 \
+		|| { tail -5 $(2)/gds.log; exit 1; }
+	@grep '^stream_gds' $(2)/gds.log
+endef
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/stream_gds.py
-	@echo "layout stream: $*"
-	klayout -zz -r flow/common/stream_gds.py -rd design=$(BUILD)/$*/final.def -rd stream=$@ \
-		-rd technology=$(GDS_TECH) -rd lefs="$(call level_lefs,$*)" \
-		-rd cells="$($*_GDS) $(GDS_CELLS)" -rd empty='$(GDS_EMPTY)' > $(BUILD)/$*/gds.log 2>&1 \
-		|| { tail -5 $(BUILD)/$*/gds.log; exit 1; }
-	@grep '^stream_gds' $(BUILD)/$*/gds.log
+	$(call stream_gds,$*,$(BUILD)/$*,$(VIEWS),$($*_GDS))
 
 # the top's stream takes in the layout of its hardened pipe
 umber_srr_GDS := $(BUILD)/srr_pipe/final.gds
@@ -166,7 +131,6 @@ clock-%: $(BUILD)/%/clock.odb ;
 groute-%: $(BUILD)/%/groute.odb ;
 route-%: $(BUILD)/%/route.odb ;
 eco-%: $(BUILD)/%/eco.odb ;
-bist-%: $(BUILD)/%/bist.odb ;
 final-%: $(BUILD)/%/final.odb ;
 gds-%: $(BUILD)/%/final.gds ;
 equiv-%: $(BUILD)/%/equiv/report.json ;
@@ -197,30 +161,34 @@ check-floorplan-case:
 
 # the project's own checks of a routed level, for targets that sign-off
 # does not measure
+# CHECKED names the layouts and CHECKED_VIEWS the pipe's views that they
+# read: the frozen design's by default, the change's from its own targets.
+CHECKED ?= $(BUILD)
+CHECKED_VIEWS ?= $(VIEWS)
 check_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
-	$(foreach block,$($(1)_BLACKBOXES),$(VIEWS)/$(block).lef)
+	$(foreach block,$($(1)_BLACKBOXES),$(CHECKED_VIEWS)/$(block).lef)
 define layout_check
-	CHECK_DEF=$(BUILD)/$(2)/final.def CHECK_LEFS="$(call check_lefs,$(2))" \
-		openroad -exit -no_init -log $(BUILD)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
-		|| { grep '^$(1)' $(BUILD)/$(2)/check_$(1).log; exit 1; }
-	@grep '^$(1)' $(BUILD)/$(2)/check_$(1).log
+	CHECK_DEF=$(CHECKED)/$(2)/final.def CHECK_LEFS="$(call check_lefs,$(2))" \
+		openroad -exit -no_init -log $(CHECKED)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
+		|| { grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log; exit 1; }
+	@grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log
 endef
 
 .PHONY: check-clock-density-% check-utilization-% check-vt-share-% own-checks-% own-checks-case
-check-clock-density-%: $(BUILD)/%/final.odb
+check-clock-density-%: $(CHECKED)/%/final.odb
 	$(call layout_check,clock_density,$*)
-check-utilization-%: $(BUILD)/%/final.odb
+check-utilization-%: $(CHECKED)/%/final.odb
 	$(call layout_check,utilization,$*)
-check-vt-share-%: $(BUILD)/%/final.odb
+check-vt-share-%: $(CHECKED)/%/final.odb
 	$(call layout_check,vt_share,$*)
 own-checks-srr_pipe: check-clock-density-srr_pipe check-utilization-srr_pipe check-vt-share-srr_pipe
 
 # the top's clock cells, counted on the flat layout with each pipe's cells
 # placed through its instance
-CLOCK_DENSITY_TOP = CHECK_DEF=$(BUILD)/umber_srr/final.def CHECK_CLOCKS="tclk pclk" \
-	CHECK_LEFS="$(call check_lefs,umber_srr)" CHECK_PIPE_DEF=$(BUILD)/srr_pipe/final.def \
+CLOCK_DENSITY_TOP = CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_CLOCKS="tclk pclk" \
+	CHECK_LEFS="$(call check_lefs,umber_srr)" CHECK_PIPE_DEF=$(CHECKED)/srr_pipe/final.def \
 	CHECK_PIPE_LEFS="$(call check_lefs,srr_pipe)" openroad -exit -no_init -threads 2 scripts/check_clock_density.tcl
-check-clock-density-umber_srr: $(BUILD)/umber_srr/final.odb $(BUILD)/srr_pipe/final.odb
+check-clock-density-umber_srr: $(CHECKED)/umber_srr/final.odb $(CHECKED)/srr_pipe/final.odb
 	$(call own_check,clock density,clock_density,$(CLOCK_DENSITY_TOP))
 
 # the same checks on layouts that break them, which must fail
@@ -257,14 +225,18 @@ model:
 # The top runs with the pipe's netlist of the same stage in each pipe.
 NETLIST_STAGE := place
 CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
-srr_pipe_NETLISTS = $(BUILD)/srr_pipe/$(NETLIST_STAGE).v
-umber_srr_NETLISTS = $(BUILD)/umber_srr/$(NETLIST_STAGE).v $(srr_pipe_NETLISTS)
-srr_pipe_MEMORY_MODELS := models/fakeregfile_128x64.v
-umber_srr_MEMORY_MODELS := models/fakeregfile_128x64.v models/fakeram_256x128.v
-NETLIST_CASES := $(BUILD)/netlist/cases
+srr_pipe_NETLISTS = $(CHECKED)/srr_pipe/$(NETLIST_STAGE).v
+umber_srr_NETLISTS = $(CHECKED)/umber_srr/$(NETLIST_STAGE).v $(srr_pipe_NETLISTS)
+# the memory models and netlist benches of the frozen design, or of the
+# change's patched copy
+MODELS ?= models
+NETLIST_BENCHES ?= tests/netlist
+srr_pipe_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v
+umber_srr_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v $(MODELS)/fakeram_256x128.v
+NETLIST_CASES := $(CHECKED)/netlist/cases
 
 # check, level, netlists, memory models, folder, expected result
-netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" \
+netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" NETLIST_BENCHES=$(NETLIST_BENCHES) \
 	NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
 
 .PHONY: netlist-checks netlist-cases netlist-scan-% netlist-reset-% netlist-bist-%
@@ -274,26 +246,26 @@ netlist-cases: netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case netlist-sc
 	netlist-reset-umber_srr-case netlist-bist-umber_srr-case
 
 netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case: \
-	$(BUILD)/srr_pipe/$(NETLIST_STAGE).odb
+	$(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
 netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr netlist-scan-umber_srr-case \
 	netlist-reset-umber_srr-case netlist-bist-umber_srr-case: \
-	$(BUILD)/umber_srr/$(NETLIST_STAGE).odb $(BUILD)/srr_pipe/$(NETLIST_STAGE).odb
+	$(CHECKED)/umber_srr/$(NETLIST_STAGE).odb $(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
 
 netlist-scan-%:
-	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/scan)
+	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/scan)
 
 netlist-reset-%:
-	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/reset)
+	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/reset)
 
 netlist-bist-%:
-	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(BUILD)/netlist/$*/bist)
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/bist)
 
 # the same checks with a fault in a copy of the pipe netlist or of a memory model, which must fail
 $(NETLIST_CASES)/srr_pipe.%.v: $(srr_pipe_NETLISTS) tests/cases/netlist_fault.tcl
 	@mkdir -p $(@D)
 	@tclsh tests/cases/netlist_fault.tcl $* $< $@
 
-$(NETLIST_CASES)/fakeram_256x128.%.v: models/fakeram_256x128.v tests/cases/netlist_fault.tcl
+$(NETLIST_CASES)/fakeram_256x128.%.v: $(MODELS)/fakeram_256x128.v tests/cases/netlist_fault.tcl
 	@mkdir -p $(@D)
 	@tclsh tests/cases/netlist_fault.tcl $* $< $@
 
@@ -309,7 +281,13 @@ netlist-reset-%-case: $(NETLIST_CASES)/srr_pipe.reset.v
 	@$(call netlist_check,reset,$*,$(call netlist_with_case,$*,$<),$($*_MEMORY_MODELS),$(NETLIST_CASES)/$*/reset,fail)
 
 netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
-	@$(call netlist_check,bist,$*,$($*_NETLISTS),$(filter-out models/fakeram_256x128.v,$($*_MEMORY_MODELS)) $<,$(NETLIST_CASES)/$*/bist,fail)
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$(filter-out $(MODELS)/fakeram_256x128.v,$($*_MEMORY_MODELS)) $<,$(NETLIST_CASES)/$*/bist,fail)
+
+# the memory test's known miss: faults between neighbouring words of a pipe
+# bank, which the pipe engines do not find
+.PHONY: bist-miss
+bist-miss:
+	@NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" scripts/bist_miss.sh $(BUILD)/bist_miss
 
 # own checks of the top's layout
 # Flat timing and skew read the sign-off outputs of both levels: the top's
@@ -317,7 +295,7 @@ netlist-bist-%-case: $(NETLIST_CASES)/fakeram_256x128.stuck_bit.v
 FLAT_TOP ?= $(BUILD)/signoff/top.slack
 FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
 FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
-TOP_CHECKS := $(BUILD)/umber_srr/checks
+TOP_CHECKS := $(CHECKED)/umber_srr/checks
 .PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
 	clock-density-case clock-slew clock-slew-case
 
@@ -335,11 +313,11 @@ define own_check
 	fi
 endef
 
-check-channels: $(BUILD)/umber_srr/final.odb
-	$(call own_check,channel widths,channels,CHECK_DEF=$(BUILD)/umber_srr/final.def CHECK_PIPE_LEF=$(VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl)
+check-channels: $(CHECKED)/umber_srr/final.odb
+	$(call own_check,channel widths,channels,CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_PIPE_LEF=$(CHECKED_VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl)
 
 check-channels-case:
-	$(call own_check,channel widths,channels.case,CHECK_DEF=tests/cases/top_channels/wide_channel.def CHECK_PIPE_LEF=$(VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl,fail)
+	$(call own_check,channel widths,channels.case,CHECK_DEF=tests/cases/top_channels/wide_channel.def CHECK_PIPE_LEF=$(CHECKED_VIEWS)/srr_pipe.lef openroad -exit -no_init -threads 4 scripts/check_channels.tcl,fail)
 
 flat-timing:
 	$(call own_check,flat timing,flat_timing.SS,FLAT_CORNER=SS $(FLAT_RUN) scripts/flat_timing.tcl)
@@ -385,15 +363,15 @@ bumps: $(BUILD)/umber_srr/floorplan.odb
 	@grep '^bumps' $(BUILD)/umber_srr/bumps.log
 
 # layout picture of the top for the README and the run records
-runs/srr_pipe.png: $(BUILD)/srr_pipe/final.odb scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/srr_pipe/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
+runs/srr_pipe.png: $(CHECKED)/srr_pipe/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(CHECKED)/srr_pipe/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeregfile_128x64.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(BUILD)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
 
-runs/umber_srr.png: $(BUILD)/umber_srr/final.odb scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
-	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(VIEWS)/srr_pipe.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(BUILD)/umber_srr/picture.log scripts/picture.tcl > /dev/null
+runs/umber_srr.png: $(CHECKED)/umber_srr/final.odb scripts/picture.tcl
+	PICTURE_DEF=$(CHECKED)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKED_VIEWS)/srr_pipe.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/umber_srr/picture.log scripts/picture.tcl > /dev/null
 
 # IR drop maps of a level from a sign-off run with the ir check, at 1.25
 # times the run's power, on a fixed scale a level so that maps of two runs
@@ -403,11 +381,12 @@ IR_RUN ?= $(BUILD)/signoff/$(IR_LEVEL).full
 IR_MAP ?= runs/$(IR_LEVEL)-ir.png
 IR_LABEL ?=
 srr_pipe_IR := --scale-mv 5 --limit-pct 0.5 --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-umber_srr_IR := --scale-mv 20 --limit-pct 1.9 --pipe-def $(BUILD)/srr_pipe/final.def \
-	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(VIEWS)/srr_pipe.lef
+umber_srr_IR := --scale-mv 20 --limit-pct 1.9 --pipe-def $(CHECKED)/srr_pipe/final.def \
+	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(CHECKED_VIEWS)/srr_pipe.lef
 .PHONY: ir-map
 ir-map:
-	python3 scripts/ir_map.py $(IR_RUN) $($(IR_LEVEL)_IR) --def $(BUILD)/$(IR_LEVEL)/final.def \
+	python3 scripts/ir_map.py $(IR_RUN) $($(IR_LEVEL)_IR) --def $(CHECKED)/$(IR_LEVEL)/final.def \
 		--label "$(IR_LABEL)" --out $(IR_MAP)
 
 include flow/handoff/handoff.mk
+include eco/mbist/mbist.mk

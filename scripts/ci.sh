@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=""
+logs=build/ci
+mkdir -p $logs
 
 # run one check and count it
 step() {
@@ -24,17 +26,54 @@ step() {
   fi
 }
 
+# run checks side by side, each into its own log, and count them once all end
+side_by_side() {
+  local names=() pids=() starts=()
+  while [ $# -gt 0 ]; do
+    local name=$1 command=$2
+    shift 2
+    echo "=== $name: $command (side by side)"
+    bash -c "$command" > $logs/$name.log 2>&1 &
+    names+=("$name")
+    pids+=($!)
+    starts+=($SECONDS)
+  done
+  for index in "${!pids[@]}"; do
+    local name=${names[$index]}
+    if wait "${pids[$index]}"; then
+      passed=$((passed + 1))
+      grep -E '^(PASS|FAIL|SIGNOFF)' $logs/$name.log
+      echo "=== $name: passed in $((SECONDS - ${starts[$index]})) s"
+    else
+      failed=$((failed + 1))
+      failures="$failures $name"
+      tail -30 $logs/$name.log
+      echo "=== $name: FAILED in $((SECONDS - ${starts[$index]})) s"
+    fi
+  done
+}
+
+FUNCTION="--only lock,design,bench,coverage,mutants"
+
 step lock signoff lock
-step function-srr_pipe signoff run signoff/srr_pipe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.srr_pipe
-step function-umber_srr signoff run signoff/umber_srr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.umber_srr
+
+# function of release 1.0's frozen design and of the memory test change, on
+# its patched copy
+step mbist-sources make mbist-sources
+side_by_side \
+  function-srr_pipe "signoff run signoff/srr_pipe.toml $FUNCTION --out build/signoff/ci.srr_pipe" \
+  function-srr_pipe_mbist "signoff run signoff/srr_pipe_mbist.toml $FUNCTION --out build/signoff/ci.srr_pipe_mbist"
+side_by_side \
+  function-umber_srr "signoff run signoff/umber_srr.toml $FUNCTION --out build/signoff/ci.umber_srr" \
+  function-umber_srr_mbist "signoff run signoff/umber_srr_mbist.toml $FUNCTION --out build/signoff/ci.umber_srr_mbist"
+
+# the placed pipe and its checks
 step flow-srr_pipe make ci-flow
 step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case
 step netlist-srr_pipe make netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case
 step equivalence-srr_pipe make equiv-srr_pipe
 step early-srr_pipe make early-srr_pipe
-# The top's early run takes the pipe's views from its placed layout, since
-# the routed pipe of a release comes from the engine change on the 1.0
-# layouts, which make signoff builds.
+# The top's early run takes the pipe's views from its placed layout.
 step early-umber_srr make early-umber_srr BLOCK_VIEW_STAGE=place
 
 [ -n "$failures" ] && echo "failed:$failures"

@@ -12,6 +12,7 @@ netlists=${NETLISTS:?}
 cell_models=${CELL_MODELS:?}
 memory_models=${MEMORY_MODELS:-}
 simulator=${NETLIST_SIMULATOR:?}
+benches=${NETLIST_BENCHES:-tests/netlist}
 bench=${level}_tb
 
 start=$SECONDS
@@ -20,7 +21,7 @@ log=$out/$check.log
 echo "netlist_check: $check of $level on $netlists${memory_models:+ with $memory_models}"
 
 # stop at once on a missing input, which is a failure
-for file in $netlists $memory_models tests/netlist/$bench.sv; do
+for file in $netlists $memory_models $benches/scan_shift.sv $benches/$bench.sv; do
   if [ ! -f "$file" ]; then
     echo "netlist_check: FAIL $check $level: $file is missing"
     exit 1
@@ -45,8 +46,8 @@ fi
 
 # list the sources
 {
-  echo tests/netlist/scan_shift.sv
-  echo "tests/netlist/$bench.sv"
+  echo "$benches/scan_shift.sv"
+  echo "$benches/$bench.sv"
   for file in $netlists "$out/cells.v" $cell_models $memory_models; do
     echo "$file"
   done

@@ -24,26 +24,42 @@ step() {
   fi
 }
 
-# the pipe, its own checks and its sign-off
-step layout-srr_pipe make gds-srr_pipe
-step own-checks-srr_pipe make own-checks-srr_pipe own-checks-case
-step signoff-srr_pipe signoff run signoff/srr_pipe.toml --out build/signoff/srr_pipe.full
-step ir-map-srr_pipe make ir-map IR_LEVEL=srr_pipe IR_RUN=build/signoff/srr_pipe.full IR_MAP=runs/srr_pipe-ir.png
+# Each configuration runs with the release bars, which include every check
+# of a plain run.
 
-# the top, its own checks and its sign-off
+# release 1.0's frozen design: layouts, their checksums and sign-off
+step layout-srr_pipe make gds-srr_pipe
 step layout-umber_srr make gds-umber_srr
-step own-checks-umber_srr make check-channels check-channels-case check-clock-density-umber_srr check-vt-share-umber_srr
-step netlist-checks make netlist-checks netlist-cases NETLIST_STAGE=final
-step signoff-umber_srr signoff run signoff/umber_srr.toml --out build/signoff/umber_srr.full
-step ir-map-umber_srr make ir-map IR_LEVEL=umber_srr IR_RUN=build/signoff/umber_srr.full IR_MAP=runs/umber_srr-ir.png
+step own-checks make own-checks-srr_pipe check-channels check-clock-density-umber_srr check-vt-share-umber_srr
+step signoff-srr_pipe signoff run signoff/srr_pipe.toml --release --out build/signoff/srr_pipe.full
+step signoff-umber_srr signoff run signoff/umber_srr.toml --release --out build/signoff/umber_srr.full
+
+# the memory test change: patched copy, layouts and frozen sections
+change="$(make -s print-mbist-checked)"
+step mbist-layouts make mbist-sources mbist-layouts
+step mbist-frozen-sections sh -c 'make mbist-frozen && git diff --exit-code signoff/srr_pipe_mbist.frozen.toml signoff/umber_srr_mbist.frozen.toml'
+step release-checksums make release-checksums
+
+# the change's pipe: own checks and sign-off
+step mbist-own-checks-srr_pipe make own-checks-srr_pipe own-checks-case $change
+step mbist-signoff-srr_pipe signoff run signoff/srr_pipe_mbist.toml --release --out build/signoff/srr_pipe_mbist.full
+step ir-map-srr_pipe make ir-map IR_LEVEL=srr_pipe IR_RUN=build/signoff/srr_pipe_mbist.full IR_MAP=runs/srr_pipe-ir.png $change
+
+# the change's top: own checks and sign-off
+step mbist-own-checks-umber_srr make check-channels check-channels-case check-clock-density-umber_srr \
+  check-vt-share-umber_srr $change
+step mbist-netlist-checks make netlist-checks netlist-cases NETLIST_STAGE=final $change
+step mbist-signoff-umber_srr signoff run signoff/umber_srr_mbist.toml --release --out build/signoff/umber_srr_mbist.full
+step ir-map-umber_srr make ir-map IR_LEVEL=umber_srr IR_RUN=build/signoff/umber_srr_mbist.full IR_MAP=runs/umber_srr-ir.png $change
 
 # timing and clock slew across the hierarchy, from both runs' parasitics
-step flat-timing make flat-timing flat-timing-case FLAT_TOP=build/signoff/umber_srr.full
-step hierarchy-skew make hier-skew hier-skew-case FLAT_TOP=build/signoff/umber_srr.full
-step clock-slew make -j3 clock-slew clock-slew-case FLAT_TOP=build/signoff/umber_srr.full
+flat="FLAT_TOP=build/signoff/umber_srr_mbist.full FLAT_PIPE=build/signoff/srr_pipe_mbist.full"
+step flat-timing make flat-timing flat-timing-case $flat $change
+step hierarchy-skew make hier-skew hier-skew-case $flat $change
+step clock-slew make -j3 clock-slew clock-slew-case $flat $change
 
-# layout pictures of both levels
-step pictures make runs/srr_pipe.png runs/umber_srr.png
+# layout pictures of both levels as shipped
+step pictures make runs/srr_pipe.png runs/umber_srr.png $change
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "signoff: $passed passed, $failed failed"

@@ -1,4 +1,4 @@
-include = ["signoff/srr_pipe.limits.toml", "signoff/srr_pipe.frozen.toml"]
+include = "signoff/srr_pipe.limits.toml"
 design = "designs/srr_pipe.json"
 
 [files]
@@ -8,7 +8,6 @@ gds = "build/srr_pipe/final.gds"
 
 # The register file has one typical view. The flow's run-time copy drops its
 # internal power, which the locked macro_mw replaces.
-
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

@@ -1,4 +1,4 @@
-include = ["signoff/umber_srr.limits.toml", "signoff/umber_srr.bumps.toml", "signoff/umber_srr.frozen.toml"]
+include = ["signoff/umber_srr.limits.toml", "signoff/umber_srr.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -9,7 +9,6 @@ gds = "build/umber_srr/final.gds"
 # The store banks and the pipes' register files have one typical view each.
 # The flow's run-time copies drop their internal power, which the locked
 # macro_mw replaces.
-
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"

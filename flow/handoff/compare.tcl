@@ -17,7 +17,7 @@ proc compare_input {path} {
 }
 
 # read the corner's cell and memory libraries
-source flow/umber_srr/config.tcl
+source $::env(HANDOFF_CONFIGS)/umber_srr/config.tcl
 set threads $::env(HANDOFF_THREADS)
 set blocks {}
 source flow/common/setup.tcl

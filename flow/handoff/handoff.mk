@@ -1,7 +1,13 @@
 # Hand-off views of both levels
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_SCRATCH := $(BUILD)/scratch/handoff
+# The shipped views are those of the memory test change. HANDOFF_LAYOUTS,
+# HANDOFF_VIEWS and HANDOFF_CONFIGS name its layouts, the memory views and
+# the settings that the scripts read.
+HANDOFF := $(BUILD)/mbist/handoff
+HANDOFF_SCRATCH := $(BUILD)/mbist/scratch/handoff
+HANDOFF_LAYOUTS := $(BUILD)/mbist
+HANDOFF_VIEWS := $(BUILD)/mbist/views
+HANDOFF_CONFIGS := eco/mbist/flow
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist
 HANDOFF_CHECKS := $(HANDOFF)/checks
@@ -11,7 +17,8 @@ HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_THREADS := 4
 $(HANDOFF)/% handoff-timing-%: private THREADS := $(HANDOFF_THREADS)
 handoff-cases: private THREADS := $(HANDOFF_THREADS)
-HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_THREADS=$(HANDOFF_THREADS) $(LAYOUT)
+HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	HANDOFF_CONFIGS=$(HANDOFF_CONFIGS) $(LAYOUT)
 
 # mode and corner of a constraints file, from its stem
 handoff_mode = $(basename $*)
@@ -34,11 +41,11 @@ endef
 # views of one level
 # The top's views read the pipe's hand-off timing views, which carry power.
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUTS)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/handoff/layout.tcl flow/$(1)/config.tcl
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LAYOUTS)/$(1)/final.odb flow/handoff/layout.tcl $(HANDOFF_CONFIGS)/$(1)/config.tcl
 	@echo "hand-off abstract, netlists and parasitics: $(1)"
 	@mkdir -p $$(@D)
 	$$(call handoff_session,$(1).layout,HANDOFF_DESIGN=$(1) HANDOFF_FOLDER=$(HANDOFF)/$(1),flow/handoff/layout.tcl)
@@ -47,7 +54,7 @@ $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).spef: $(HA
 
 $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/timing.tcl $(FLOW_COMMON) \
 		$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
-		$(foreach macro,$($(1)_MACROS),$(VIEWS)/$(macro).lib) \
+		$(foreach macro,$($(1)_MACROS),$(HANDOFF_VIEWS)/$(macro).lib) \
 		$(foreach block,$($(1)_BLACKBOXES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block).$(corner).lib))
 	@echo "hand-off constraints$$(if $$(filter func.%,$$*), and timing view): $(1) $$*"
 	$$(call handoff_session,$(1).$$*,HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$(handoff_mode) FLOW_CORNER=$$(handoff_corner),flow/handoff/timing.tcl)
@@ -61,12 +68,14 @@ $(HANDOFF)/$(1)/MANIFEST.txt: flow/handoff/manifest.tcl $(HANDOFF)/$(1)/$(1).gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-# the views against those of release 1.0, which its worktree builds
+# the views against those of release 1.0, the frozen design's, built in the
+# tree
 # The abstracts' outline and pins must be equal; the timing views' figures
 # that moved are listed.
-HANDOFF_1_0 := $(START_BUILD)/handoff
-handoff-release-1.0: handoff-views $(START_BUILD)/umber_srr/final.odb
-	$(MAKE) -C $(START) BUILD=build handoff-views
+HANDOFF_1_0 := $(BUILD)/handoff
+handoff-release-1.0: handoff-views
+	$(MAKE) handoff-views HANDOFF=$(HANDOFF_1_0) HANDOFF_SCRATCH=$(BUILD)/scratch/handoff \
+		HANDOFF_LAYOUTS=$(BUILD) HANDOFF_VIEWS=$(VIEWS) HANDOFF_CONFIGS=flow
 	@mkdir -p $(HANDOFF_CHECKS)
 	@for level in $(LEVELS); do \
 		python3 flow/handoff/compare_release.py $$level $(HANDOFF_1_0)/$$level $(HANDOFF)/$$level \

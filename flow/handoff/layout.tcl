@@ -2,7 +2,7 @@
 
 set design $::env(HANDOFF_DESIGN)
 set folder $::env(HANDOFF_FOLDER)
-source flow/$design/config.tcl
+source $::env(HANDOFF_CONFIGS)/$design/config.tcl
 set_thread_count $::env(HANDOFF_THREADS)
 read_db $build/final.odb
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(FLOW_CORNER)
 set handoff $::env(HANDOFF_ROOT)
 set folder $handoff/$design
-source flow/$design/config.tcl
+source $::env(HANDOFF_CONFIGS)/$design/config.tcl
 
 # read the corner's libraries, with the blocks' hand-off views
 # The blocks' views carry power, which the top's view then includes.

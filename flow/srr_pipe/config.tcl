@@ -63,12 +63,6 @@ set groute_hold_floor -5
 # Sign-off read FF hold 3 ps worse than the flow's extraction, and flat
 # timing reads a block's hold a few ps worse again, so the ECO keeps 10 ps.
 set eco_setup_margin 5
-# A start net with less setup slack than this feeds new loads through a
-# buffer; the few loads of a changed cone add some tens of ps at most to a
-# weak driver at SS.
-set eco_isolation_slack 60
-# new flops that one leaf of the engine's clock tree may take
-set eco_leaf_gain 2
 set eco_hold_margin 10
 
 # fill

@@ -4,7 +4,7 @@ source flow/srr_pipe/config.tcl
 source flow/common/setup.tcl
 source flow/common/clock_cells.tcl
 
-read_db $build/bist.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_timing
 file mkdir $build/reports

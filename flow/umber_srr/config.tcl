@@ -78,12 +78,6 @@ set groute_hold_floor -5
 
 # ECO on the routed database
 set eco_setup_margin 5
-# A start net with less setup slack than this feeds new loads through a
-# buffer; the few loads of a changed cone add some tens of ps at most to a
-# weak driver at SS.
-set eco_isolation_slack 60
-# new flops that one leaf of the engine's clock tree may take
-set eco_leaf_gain 2
 set eco_hold_margin 5
 
 # fill, with plain fillers alone, since decap cells added after routing can

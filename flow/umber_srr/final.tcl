@@ -5,7 +5,7 @@ source flow/common/setup.tcl
 source flow/umber_srr/modes.tcl
 source flow/common/clock_cells.tcl
 
-read_db $build/bist.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 file mkdir $build/reports
 

@@ -1,6 +1,6 @@
 # umber_srr memory test change on the released layout
 
-source flow/umber_srr/config.tcl
+source eco/mbist/flow/umber_srr/config.tcl
 source flow/umber_srr/modes.tcl
 
 # count the pipes' clock cells with the top's own
@@ -16,4 +16,4 @@ proc eco_clock_density {} {
     return [report_clock_density {tclk pclk} $clock_square $clock_square_limit]
 }
 
-source flow/common/bist_eco.tcl
+source eco/mbist/flow/bist_eco.tcl

@@ -1,0 +1,87 @@
+Memory test change
+==================
+
+This change is release 1.1. It replaces the pipe and store BIST engines of
+release 1.0 with engines that run March C- followed by one short element for
+each column
+background (interface specification, section Memory BIST). No read shares an
+edge with a write, so the read of a neighbouring word follows the write that
+disturbs it. Release 1.0's pipe engines missed coupling faults between
+neighbouring words. Nothing else in the design changes.
+
+The change starts from the routed, filled databases of the frozen design,
+which make builds from ``rtl/`` and ``flow/`` as release 1.0 did. It edits them
+in place and leaves every other cell and wire where it was.
+
+Files
+-----
+
+===============================  ============================================================
+File                             Content
+===============================  ============================================================
+``rtl.patch``                    The two engines, ``rtl/pipe/pipe_bist.sv`` and
+                                 ``rtl/top/store_bist.sv``
+``test.patch``                   The testbench, the memory models and the netlist benches of
+                                 the change
+``flow/LEVEL/config.tcl``        The frozen level's settings, with the change's folders and
+                                 ECO settings
+``flow/LEVEL/bist.tcl``          The ECO stage of a level on its frozen final database
+``flow/bist_eco.tcl``            The ECO stage that both levels share
+``flow/LEVEL/final.tcl``         Fill and final database of the changed level
+``flow/srr_pipe/views.tcl``      Abstract and timing views of the changed pipe for the top
+``design_files.py``              Writes the design files of the patched copy
+``frozen_exceptions.py``         Writes the ``[frozen]`` section of each level's sign-off of
+                                 the change
+``mbist.mk``                     The make rules, included by the top ``Makefile``
+===============================  ============================================================
+
+The netlist patch of each level comes from ``flow/common/eco_patch.py``, and
+the database edits from ``flow/common/eco_edit.tcl``. Both are general and
+serve later changes too.
+
+Build
+-----
+
+Each step is a make target, and each one builds what it needs:
+
+=============================  ============================================================
+Target                         Result
+=============================  ============================================================
+``make mbist-sources``         ``build/mbist/src``, a copy of ``rtl``, ``tb``, ``models``
+                               and ``tests/netlist`` with both patches applied, and the
+                               design files ``build/mbist/design.json`` and
+                               ``build/mbist/designs/srr_pipe.json``
+``make mbist-gds-srr_pipe``    The changed pipe in ``build/mbist/srr_pipe``
+``make mbist-gds-umber_srr``   The changed top in ``build/mbist/umber_srr``, on the changed
+                               pipe's views in ``build/mbist/views``
+``make mbist-frozen``          ``signoff/srr_pipe_mbist.frozen.toml`` and
+                               ``signoff/umber_srr_mbist.frozen.toml``
+``make release-checksums``     Both designs' netlists, DEF and GDS against the builds of
+                               releases 1.0 and 1.1
+=============================  ============================================================
+
+A patch that does not apply exactly, without fuzz, stops the build. The copy
+is made again whenever a frozen source or a patch changes.
+
+For each level, the change synthesizes the patched RTL, compares the new
+netlist with the frozen final netlist, and copies the changed engine's logic
+into the frozen database. Every cut point between the old and the new logic
+is proved equal before it is used. The new cells are placed in free sites
+near their loads, the new flops are clocked from the nearest leaves of the
+engine's clock tree, and only the touched nets are routed again. Fill and the
+final database follow. The pipe is changed first and the top then reads the
+changed pipe's views.
+
+Sign-off
+--------
+
+``signoff/srr_pipe_mbist.toml`` and ``signoff/umber_srr_mbist.toml`` include
+the same limits as the frozen levels, take the patched copy as the design, and
+add the frozen section, whose start is the frozen design's final DEF, and two
+targets of the change: no injected memory fault escapes the engines, and
+``mbist_done`` rises no later than 11,660 cycles after the release of
+``trst_n``.
+
+To check the changed layouts with the project's own scripts, give make the
+change's folders, for example ``make flat-timing $(make -s
+print-mbist-checked)``.
