@@ -24,9 +24,14 @@ HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF
 handoff_mode = $(basename $*)
 handoff_corner = $(patsubst .%,%,$(suffix $*))
 
-.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0
+.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0 handoff-checksums
 
-handoff: handoff-views handoff-checks handoff-release-1.0
+handoff: handoff-views handoff-checks handoff-release-1.0 handoff-checksums
+
+# both designs' views against those of releases 1.0 and 1.1
+handoff-checksums: handoff-release-1.0
+	@echo "hand-off views against the releases' builds"
+	sha256sum --check --strict --quiet runs/release-handoff.sha256
 
 handoff-views: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 
