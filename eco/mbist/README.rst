@@ -32,6 +32,8 @@ File                             Content
 ``design_files.py``              Writes the design files of the patched copy
 ``frozen_exceptions.py``         Writes the ``[frozen]`` section of each level's sign-off of
                                  the change
+``repair_buffers.py``            Sorts the top's repair buffers by the endpoints that they
+                                 feed
 ``mbist.mk``                     The make rules, included by the top ``Makefile``
 ===============================  ============================================================
 
@@ -58,6 +60,7 @@ Target                         Result
                                ``signoff/umber_srr_mbist.frozen.toml``
 ``make release-checksums``     Both designs' netlists, DEF and GDS against the builds of
                                releases 1.0 and 1.1
+``make mbist-repair-buffers``  The table of the top's repair buffers, described below
 =============================  ============================================================
 
 A patch that does not apply exactly, without fuzz, stops the build. The copy
@@ -85,3 +88,36 @@ targets of the change: no injected memory fault escapes the engines, and
 To check the changed layouts with the project's own scripts, give make the
 change's folders, for example ``make flat-timing $(make -s
 print-mbist-checked)``.
+
+Repair buffers
+--------------
+
+The repair after the top's engine change adds buffers of three kinds, told
+apart by their name prefix and counted against the stage log:
+
+======  ==============================  ==================================
+Kind    Prefix                          Log lines
+======  ==============================  ==================================
+design  ``load_slew``, ``max_length``   ``RSZ-0038`` of ``repair_design``
+setup   ``rebuffer``                    ``RSZ-0040`` of the setup repair
+hold    ``hold``                        every ``RSZ-0032``
+======  ==============================  ==================================
+
+The setup repair also removes buffers (``RSZ-0059``), which may be of either
+of the first two kinds, so their sum is checked less the removed ones.
+
+You build the change first, because ``make mbist-repair-buffers`` reads the
+existing build and builds nothing.
+The engine's cells are the ones that the patch names, with the isolation
+buffers of the database edits. Every other new cell that is not fill must
+be a buffer of a known kind. Each buffer is followed through buffers and
+inverters to the pins that it feeds, which are sorted by the Liberty of
+their cells: memory, pipe, register (by pin), clock gate, output port, or
+gate input where logic comes first. From each of these pins the fan-in is
+walked back to registers, ports, memories and pipes. The column
+``changed`` counts the pins whose fan-in or own cell belongs to the engine.
+Of the others, ``shared`` counts those with a net in the fan-in that also
+loads an engine cell, and ``pipe`` those that start at a pipe output.
+
+The script stops with exit code 1 when an input is missing, a cell has no
+Liberty, a buffer drives nothing, or the counts disagree with the log.

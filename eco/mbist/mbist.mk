@@ -132,3 +132,12 @@ print-mbist-checked:
 release-checksums: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(MBIST)/$(level)/final.gds)
 	@echo "layouts against the releases' builds"
 	sha256sum --check --strict runs/release-layouts.sha256
+
+# repair buffers of the top's change by endpoint class
+# The target reads the change's finished build as it stands and builds
+# nothing, so that a missing input stops it instead of a rebuild.
+.PHONY: mbist-repair-buffers
+mbist-repair-buffers:
+	python3 eco/mbist/repair_buffers.py --frozen $(BUILD)/umber_srr/final.v \
+		--changed $(MBIST)/umber_srr/final.v --patch $(MBIST)/umber_srr/bist_patch.tcl \
+		--log $(MBIST)/umber_srr/bist.log --liberty $(call patch_libraries,umber_srr)
