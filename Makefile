@@ -245,8 +245,8 @@ netlist-checks: netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-umber_
 netlist-cases: netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case netlist-scan-umber_srr-case \
 	netlist-reset-umber_srr-case netlist-bist-umber_srr-case
 
-netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case: \
-	$(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
+netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-bist-srr_pipe netlist-scan-srr_pipe-case \
+	netlist-reset-srr_pipe-case: $(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
 netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr netlist-scan-umber_srr-case \
 	netlist-reset-umber_srr-case netlist-bist-umber_srr-case: \
 	$(CHECKED)/umber_srr/$(NETLIST_STAGE).odb $(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb

@@ -106,9 +106,8 @@ hold    ``hold``                        every ``RSZ-0032``
 The setup repair also removes buffers (``RSZ-0059``), which may be of either
 of the first two kinds, so their sum is checked less the removed ones.
 
-You build the change first, because ``make mbist-repair-buffers`` reads the
-existing build and builds nothing.
-The engine's cells are the ones that the patch names, with the isolation
+``make mbist-repair-buffers`` builds both tops if needed and prints the
+table. The engine's cells are the ones that the patch names, with the isolation
 buffers of the database edits. Every other new cell that is not fill must
 be a buffer of a known kind. Each buffer is followed through buffers and
 inverters to the pins that it feeds, which are sorted by the Liberty of

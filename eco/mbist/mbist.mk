@@ -109,6 +109,15 @@ $(MBIST)/umber_srr/final.gds: $(mbist_umber_srr_GDS)
 mbist-gds-%: $(MBIST)/%/final.gds ;
 mbist-layouts: $(foreach level,$(LEVELS),$(MBIST)/$(level)/final.gds)
 
+# the pipe's engine alone on the patched RTL, with the pipe's netlist
+# testbench; make netlist-bist-srr_pipe $(MBIST_CHECKED) runs it on the
+# changed pipe's netlist
+.PHONY: mbist-pipe-bist-rtl
+MBIST_PIPE_RTL = $(addprefix $(MBIST_SOURCES)/,$(srr_pipe_RTL))
+mbist-pipe-bist-rtl: NETLIST_BENCHES = $(MBIST_SOURCES)/tests/netlist
+mbist-pipe-bist-rtl: $(MBIST_SOURCES)/.patched
+	@$(call netlist_check,bist,srr_pipe,$(MBIST_PIPE_RTL),$(MBIST_SOURCES)/models/fakeregfile_128x64.v,$(MBIST)/rtl/srr_pipe/bist)
+
 # the frozen section of each level's sign-off of the change, with the cells
 # that the change removed
 mbist-frozen: $(foreach level,$(LEVELS),$(MBIST)/$(level)/bist.odb)
@@ -134,10 +143,8 @@ release-checksums: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(MBIST
 	sha256sum --check --strict runs/release-layouts.sha256
 
 # repair buffers of the top's change by endpoint class
-# The target reads the change's finished build as it stands and builds
-# nothing, so that a missing input stops it instead of a rebuild.
 .PHONY: mbist-repair-buffers
-mbist-repair-buffers:
+mbist-repair-buffers: $(BUILD)/umber_srr/final.odb $(MBIST)/umber_srr/final.odb
 	python3 eco/mbist/repair_buffers.py --frozen $(BUILD)/umber_srr/final.v \
 		--changed $(MBIST)/umber_srr/final.v --patch $(MBIST)/umber_srr/bist_patch.tcl \
 		--log $(MBIST)/umber_srr/bist.log --liberty $(call patch_libraries,umber_srr)
