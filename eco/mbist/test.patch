@@ -1,8 +1,112 @@
-diff --git a/tb/umber_srr_tb.sv b/tb/umber_srr_tb.sv
-index d892367..006d698 100644
+diff -ruN a/models/fakeram_256x128.v b/models/fakeram_256x128.v
+--- a/models/fakeram_256x128.v
++++ b/models/fakeram_256x128.v
+@@ -8,11 +8,13 @@
+   localparam int STUCK = 1;
+   localparam int COUPLING = 2;
+   localparam int DECODER = 3;
++  localparam int INVERTING = 4;
+ 
+   int kind = NONE;
+   int way = 0;
+ 
+-  // stuck cell, or the victim of a coupling fault, and its value
++  // Stuck cell, or the victim of a coupling fault, and the value that it
++  // holds or is forced to. An inverting coupling fault ignores the value.
+   int word = 0;
+   int cell_bit = 0;
+   bit value = 1'b0;
+@@ -70,6 +72,11 @@
+     return address;
+   endfunction
+ 
++  // take a victim cell to its forced value, or invert it
++  function automatic logic coupled(input logic victim);
++    return ram_fault_pkg::kind == ram_fault_pkg::INVERTING ? ~victim : ram_fault_pkg::value;
++  endfunction
++
+   // apply a stuck cell to a word
+   function automatic [127:0] held(input [7:0] address, input [127:0] data);
+     if (faulty() && ram_fault_pkg::kind == ram_fault_pkg::STUCK && address == ram_fault_pkg::word) begin
+@@ -84,14 +91,17 @@
+     if (ce_in && we_in) begin
+       written = wd_in;
+ 
+-      // force the victim when the aggressor changes to its trigger value
+-      if (faulty() && ram_fault_pkg::kind == ram_fault_pkg::COUPLING && address == ram_fault_pkg::aggressor_word
++      // force or invert the victim when the aggressor changes to its trigger value
++      if (faulty() && (ram_fault_pkg::kind == ram_fault_pkg::COUPLING
++                        || ram_fault_pkg::kind == ram_fault_pkg::INVERTING)
++          && address == ram_fault_pkg::aggressor_word
+           && written[ram_fault_pkg::aggressor_bit] == ram_fault_pkg::trigger
+           && memory[address][ram_fault_pkg::aggressor_bit] != ram_fault_pkg::trigger) begin
+         if (ram_fault_pkg::word == address) begin
+-          written[ram_fault_pkg::cell_bit] = ram_fault_pkg::value;
++          written[ram_fault_pkg::cell_bit] = coupled(written[ram_fault_pkg::cell_bit]);
+         end else begin
+-          memory[ram_fault_pkg::word][ram_fault_pkg::cell_bit] <= ram_fault_pkg::value;
++          memory[ram_fault_pkg::word][ram_fault_pkg::cell_bit]
++            <= coupled(memory[ram_fault_pkg::word][ram_fault_pkg::cell_bit]);
+         end
+       end
+       memory[address] <= held(address, written);
+diff -ruN a/models/fakeregfile_128x64.v b/models/fakeregfile_128x64.v
+--- a/models/fakeregfile_128x64.v
++++ b/models/fakeregfile_128x64.v
+@@ -8,12 +8,14 @@
+   localparam int STUCK = 1;
+   localparam int COUPLING = 2;
+   localparam int DECODER = 3;
++  localparam int INVERTING = 4;
+ 
+   int kind = NONE;
+   int pipe = 0;
+   int bank = 0;
+ 
+-  // stuck cell, or the victim of a coupling fault, and its value
++  // Stuck cell, or the victim of a coupling fault, and the value that it
++  // holds or is forced to. An inverting coupling fault ignores the value.
+   int word = 0;
+   int cell_bit = 0;
+   bit value = 1'b0;
+@@ -77,6 +79,11 @@
+     return address;
+   endfunction
+ 
++  // take a victim cell to its forced value, or invert it
++  function automatic logic coupled(input logic victim);
++    return regfile_fault_pkg::kind == regfile_fault_pkg::INVERTING ? ~victim : regfile_fault_pkg::value;
++  endfunction
++
+   // apply a stuck cell to a word
+   function automatic [63:0] held(input [6:0] address, input [63:0] data);
+     if (faulty() && regfile_fault_pkg::kind == regfile_fault_pkg::STUCK && address == regfile_fault_pkg::word) begin
+@@ -91,15 +98,17 @@
+       write_address = decoded(waddr_in);
+       written = (memory[write_address] & ~wmask_in) | (wdata_in & wmask_in);
+ 
+-      // force the victim when the aggressor changes to its trigger value
+-      if (faulty() && regfile_fault_pkg::kind == regfile_fault_pkg::COUPLING
++      // force or invert the victim when the aggressor changes to its trigger value
++      if (faulty() && (regfile_fault_pkg::kind == regfile_fault_pkg::COUPLING
++                        || regfile_fault_pkg::kind == regfile_fault_pkg::INVERTING)
+           && write_address == regfile_fault_pkg::aggressor_word
+           && written[regfile_fault_pkg::aggressor_bit] == regfile_fault_pkg::trigger
+           && memory[write_address][regfile_fault_pkg::aggressor_bit] != regfile_fault_pkg::trigger) begin
+         if (regfile_fault_pkg::word == write_address) begin
+-          written[regfile_fault_pkg::cell_bit] = regfile_fault_pkg::value;
++          written[regfile_fault_pkg::cell_bit] = coupled(written[regfile_fault_pkg::cell_bit]);
+         end else begin
+-          memory[regfile_fault_pkg::word][regfile_fault_pkg::cell_bit] <= regfile_fault_pkg::value;
++          memory[regfile_fault_pkg::word][regfile_fault_pkg::cell_bit]
++            <= coupled(memory[regfile_fault_pkg::word][regfile_fault_pkg::cell_bit]);
+         end
+       end
+       memory[write_address] <= held(write_address, written);
+diff -ruN a/tb/umber_srr_tb.sv b/tb/umber_srr_tb.sv
 --- a/tb/umber_srr_tb.sv
 +++ b/tb/umber_srr_tb.sv
-@@ -2530,10 +2530,13 @@ module umber_srr_tb;
+@@ -2530,10 +2530,13 @@
      check_counters();
    endtask
  
@@ -20,7 +124,19 @@ index d892367..006d698 100644
  
    // Both counts include the two edges of the tclk reset synchronizer, which
    // test mode bypasses.
-@@ -2677,39 +2680,94 @@ module umber_srr_tb;
+@@ -2581,9 +2584,9 @@
+     if (mbist_done !== 1'b1) begin
+       bench.fail("mbist_done did not rise");
+     end
+-    bench.note($sformatf("BIST done after %0d cycles", cycle - start));
+-    $display("FIGURE bist_cycles %0d", cycle - start);
+     bist_cycles = cycle - bench.tclk_released_at;
++    bench.note($sformatf("BIST done %0d cycles after trst_n was released", bist_cycles));
++    $display("FIGURE bist_cycles %0d", bist_cycles);
+     if (bist_cycles < BIST_LEAST_CYCLES || bist_cycles > BIST_MOST_CYCLES) begin
+       bench.fail($sformatf("mbist_done rose %0d cycles after trst_n was released, expected %0d to %0d", bist_cycles,
+                            BIST_LEAST_CYCLES, BIST_MOST_CYCLES));
+@@ -2677,39 +2680,101 @@
      wait_quads();
    endtask
  
@@ -45,7 +161,10 @@ index d892367..006d698 100644
 +  //   only one bit k-1 of their indices, so only background k separates them,
 +  //   and the aggressor's value in D decides whether the read of ~D (step 3
 +  //   of Bk) or the read of D (step 5) finds the fault; each pipe has one of
-+  //   each.
++  //   each;
++  // - inverting coupling faults, one in a pipe between neighbouring words and
++  //   one in the store inside one word, each found by the first read of the
++  //   victim after the aggressor's transition.
    function automatic void list_memory_faults(ref memory_fault_t faults[$]);
 -    if ($test$plusargs("neighbour_faults")) begin
 -      faults.push_back('{"a coupling fault in pipe 1, bank 2 (word 20 bit 7 rising sets word 21 bit 7)", 1, 2,
@@ -80,6 +199,8 @@ index d892367..006d698 100644
 +                       regfile_fault_pkg::COUPLING, 110, 13, 1'b0, 5, 50, 1'b0, 0});
 +    faults.push_back('{"a coupling fault in pipe 1, bank 0 (word 120 bit 2 rising sets word 33 bit 61, M3)", 1, 0,
 +                       regfile_fault_pkg::COUPLING, 33, 61, 1'b1, 120, 2, 1'b1, 0});
++    faults.push_back('{"an inverting coupling fault in pipe 3, bank 3 (word 64 bit 5 falling inverts word 63 bit 5, M3)",
++                       3, 3, regfile_fault_pkg::INVERTING, 63, 5, 1'b0, 64, 5, 1'b0, 0});
 +
 +    // pipe engines: column backgrounds
 +    faults.push_back('{"an in-word coupling fault in pipe 0, bank 3 (word 0 bit 11 falling clears bit 10, B1)", 0, 3,
@@ -113,6 +234,8 @@ index d892367..006d698 100644
 +                       ram_fault_pkg::COUPLING, 200, 33, 1'b1, 201, 33, 1'b1, 0});
      faults.push_back('{"a decoder fault in store way 3 (address bit 5 held at 1)", 4, 3, ram_fault_pkg::DECODER,
                         0, 0, 1'b1, 0, 0, 1'b0, 5});
++    faults.push_back('{"an inverting coupling fault in store way 2 (word 99 bit 10 rising inverts bit 11, M2)", 4, 2,
++                       ram_fault_pkg::INVERTING, 99, 11, 1'b0, 99, 10, 1'b1, 0});
 +
 +    // store engine: column backgrounds
 +    faults.push_back('{"an in-word coupling fault in store way 2 (word 0 bit 126 rising sets bit 127, B1)", 4, 2,
@@ -132,7 +255,24 @@ index d892367..006d698 100644
    endfunction
  
    function automatic void clear_faults();
-@@ -2767,11 +2825,18 @@ module umber_srr_tb;
+@@ -2747,12 +2812,16 @@
+   // Run the BIST from a reset of both clocks once for each fault, which must
+   // raise mbist_fail with mbist_done and set exactly its engine's bit in
+   // STATUS. +no_faults leaves the memories clean, so that every pass fails.
++  // A fault has escaped when its own engine does not report it.
+   task automatic test_bist_faults();
+     memory_fault_t faults[$];
+     apb_response_t response;
+     longint start;
+     bit [4:0] engines;
++    bit reported;
++    int escaped;
+     list_memory_faults(faults);
++    escaped = 0;
+     foreach (faults[index]) begin
+       bench.note($sformatf("BIST with %s", faults[index].name));
+       align_to_tclk();
+@@ -2767,13 +2836,21 @@
        prst_n = 1'b1;
        bench.tclk_released_at = cycle;
  
@@ -150,13 +290,195 @@ index d892367..006d698 100644
 +                             BIST_MOST_CYCLES));
 +      end
        wait_cycles(20);
-       if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) begin
+-      if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) begin
++      reported = mbist_done === 1'b1 && mbist_fail === 1'b1;
++      if (!reported) begin
          bench.fail($sformatf("BIST with %s: mbist_done %b, mbist_fail %b, expected both high", faults[index].name,
-diff --git a/tests/netlist/umber_srr_tb.sv b/tests/netlist/umber_srr_tb.sv
-index a515152..c5af6fa 100644
+                              mbist_done, mbist_fail));
+       end
+@@ -2783,12 +2860,24 @@
+       apb_do(1'b0, 12'h004, '0, response);
+       if (response.outcome != APB_DONE || response.error) begin
+         bench.fail($sformatf("BIST with %s: STATUS read failed", faults[index].name));
+-      end else if (response.data[7:1] !== {engines, 2'b11}) begin
+-        bench.fail($sformatf("BIST with %s: STATUS reads %h, expected %h", faults[index].name, response.data[7:0],
+-                             {engines, 2'b11, response.data[0]}));
++        reported = 1'b0;
++      end else begin
++        if (response.data[7:1] !== {engines, 2'b11}) begin
++          bench.fail($sformatf("BIST with %s: STATUS reads %h, expected %h", faults[index].name, response.data[7:0],
++                               {engines, 2'b11, response.data[0]}));
++        end
++        if (response.data[3 + faults[index].engine] !== 1'b1) begin
++          reported = 1'b0;
++        end
++      end
++      if (!reported) begin
++        bench.note($sformatf("BIST with %s: the fault escaped", faults[index].name));
++        escaped++;
+       end
+       clear_faults();
+     end
++    bench.note($sformatf("%0d of %0d faults escaped their engines", escaped, faults.size()));
++    $display("FIGURE faults_escaped %0d", escaped);
+   endtask
+ 
+   // Run one APB transfer with tclk as the bus clock, as in test mode, where
+@@ -3102,7 +3191,8 @@
+     stimulus = bench.stimulus;
+     bench.tclk_reset_started();
+ 
+-    watchdog_ns = test_name == "saturate" ? 2000000.0 : 400000.0;
++    // The BIST run spends about 11.6 us on each of its memory faults.
++    watchdog_ns = test_name == "saturate" ? 2000000.0 : test_name == "bist" ? 500000.0 : 400000.0;
+     fork
+       begin
+         #(watchdog_ns);
+diff -ruN a/tests/netlist/srr_pipe_tb.sv b/tests/netlist/srr_pipe_tb.sv
+--- a/tests/netlist/srr_pipe_tb.sv
++++ b/tests/netlist/srr_pipe_tb.sv
+@@ -62,6 +62,14 @@
+   `WATCH(4, mbist_done, 1)
+   `WATCH(5, mbist_fail, 1)
+ 
++  // Edges from the rise of mbist_start to mbist_done (interface
++  // specification, section Memory BIST). The engine takes mbist_start at the
++  // edge that ends its cycle, then spends one cycle on each of the 5,120
++  // operations of a bank. The data of the last read reach the compare two
++  // cycles after the read, and mbist_done and mbist_fail are loaded at the
++  // edge that ends the second of them.
++  localparam int BIST_EDGES = 1 + 5120 + 2;
++
+   // start every input unknown but the modes and strobes
+   initial begin
+     tclk = 1'b0;
+@@ -117,6 +125,10 @@
+         run_clock(1.0);
+         reset_check(failures);
+       end
++      "bist": begin
++        run_clock(1.0);
++        bist_check(failures);
++      end
+       default: begin
+         $fatal(1, "srr_pipe_tb: unknown test %s", test);
+       end
+@@ -183,4 +195,111 @@
+     end
+   endtask
+ 
++  // Run the memory test of the four banks on clean memories, which must
++  // pass, then with an inverting coupling fault in one bank, which must fail.
++  task automatic bist_check(output int failures);
++    int pass_failures;
++
++    failures = 0;
++    bist_pass("clean banks", 1'b0, pass_failures);
++    failures += pass_failures;
++
++    // Word 100 bit 40 rising inverts word 101 bit 40, which M1 finds. The
++    // pipe alone has no pipe number in its instance path, so the model
++    // matches it as pipe -1.
++    regfile_fault_pkg::pipe = -1;
++    regfile_fault_pkg::bank = 2;
++    regfile_fault_pkg::word = 101;
++    regfile_fault_pkg::cell_bit = 40;
++    regfile_fault_pkg::aggressor_word = 100;
++    regfile_fault_pkg::aggressor_bit = 40;
++    regfile_fault_pkg::trigger = 1'b1;
++    bist_pass("an inverting coupling fault in bank 2 (word 100 bit 40 rising inverts word 101 bit 40)", 1'b1,
++              pass_failures, regfile_fault_pkg::INVERTING);
++    failures += pass_failures;
++
++    // Word 20 bit 7 rising sets word 21 bit 7, which M1 finds only where the
++    // read of word 21 follows the write of word 20 by an edge.
++    regfile_fault_pkg::bank = 1;
++    regfile_fault_pkg::word = 21;
++    regfile_fault_pkg::cell_bit = 7;
++    regfile_fault_pkg::value = 1'b1;
++    regfile_fault_pkg::aggressor_word = 20;
++    regfile_fault_pkg::aggressor_bit = 7;
++    regfile_fault_pkg::trigger = 1'b1;
++    bist_pass("a coupling fault in bank 1 (word 20 bit 7 rising sets word 21 bit 7)", 1'b1, pass_failures,
++              regfile_fault_pkg::COUPLING);
++    failures += pass_failures;
++    regfile_fault_pkg::kind = regfile_fault_pkg::NONE;
++  endtask
++
++  // Reset the pipe in bist mode with the fault kind armed, pulse mbist_start
++  // for one cycle, count the edges to mbist_done and judge mbist_fail with it
++  // and for a while after.
++  task automatic bist_pass(input string what, input bit expect_fail, output int failures,
++                           input int regfile_kind = regfile_fault_pkg::NONE);
++    int edges;
++
++    failures = 0;
++
++    // hold the reset for 30 edges and set the mode under it
++    @(negedge tclk);
++    rst_n = 1'b0;
++    mbist_mode = 1'b1;
++    regfile_fault_pkg::kind = regfile_kind;
++    repeat (30) @(negedge tclk);
++    rst_n = 1'b1;
++    $display("srr_pipe_tb: BIST with %s, rst_n released at %0t", what, $time);
++
++    // start two cycles after the release, as the top does
++    repeat (2) @(negedge tclk);
++    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
++      $display("srr_pipe_tb: mbist_done %b and mbist_fail %b before mbist_start", mbist_done, mbist_fail);
++      failures++;
++    end
++    mbist_start = 1'b1;
++    edges = 0;
++    while (mbist_done !== 1'b1 && edges < BIST_EDGES + 1000) begin
++      @(negedge tclk);
++      mbist_start = 1'b0;
++      edges++;
++      if ($isunknown({mbist_done, mbist_fail})) begin
++        $display("srr_pipe_tb: mbist_done %b, mbist_fail %b at edge %0d", mbist_done, mbist_fail, edges);
++        failures++;
++        break;
++      end
++      if (edges % 1000 == 0) begin
++        $display("srr_pipe_tb: edge %0d, mbist_fail %b", edges, mbist_fail);
++      end
++    end
++
++    if (mbist_done !== 1'b1) begin
++      $display("srr_pipe_tb: mbist_done %b after %0d edges", mbist_done, edges);
++      failures++;
++    end else begin
++      $display("srr_pipe_tb: mbist_done rose %0d edges after mbist_start, mbist_fail %b", edges, mbist_fail);
++      if (edges != BIST_EDGES) begin
++        $display("srr_pipe_tb: mbist_done due %0d edges after mbist_start", BIST_EDGES);
++        failures++;
++      end
++    end
++
++    // both results hold until reset
++    repeat (20) begin
++      if (mbist_done !== 1'b1 || mbist_fail !== expect_fail) begin
++        $display("srr_pipe_tb: mbist_done %b, mbist_fail %b at %0t, expected 1 and %b", mbist_done, mbist_fail,
++                 $time, expect_fail);
++        failures++;
++        break;
++      end
++      @(negedge tclk);
++    end
++
++    if (failures == 0) begin
++      $display("srr_pipe_tb: BIST with %s %s, as it must", what, expect_fail ? "failed" : "passed");
++    end else begin
++      $display("srr_pipe_tb: BIST with %s: wrong result", what);
++    end
++  endtask
++
+ endmodule
+diff -ruN a/tests/netlist/umber_srr_tb.sv b/tests/netlist/umber_srr_tb.sv
 --- a/tests/netlist/umber_srr_tb.sv
 +++ b/tests/netlist/umber_srr_tb.sv
-@@ -55,8 +55,9 @@ module umber_srr_tb;
+@@ -55,8 +55,9 @@
    localparam realtime RESET_LENGTH = 30.0;
    localparam int SETTLED = 30;
    localparam int READY_EDGES = 260;
@@ -168,7 +490,7 @@ index a515152..c5af6fa 100644
  
    // control outputs and the tclk edge after which each must be known
    localparam int WATCHED = 45;
-@@ -287,22 +288,94 @@ module umber_srr_tb;
+@@ -287,22 +288,94 @@
      end
    endtask
  
@@ -266,7 +588,7 @@ index a515152..c5af6fa 100644
  
      edges = 0;
      done_edge = -1;
-@@ -318,19 +391,22 @@ module umber_srr_tb;
+@@ -318,19 +391,22 @@
            $display("umber_srr_tb: pipe %0d engine done at edge %0d, fail %b", pipe, edges, pipes_fail[pipe]);
          end
        end
@@ -294,7 +616,7 @@ index a515152..c5af6fa 100644
          $display("umber_srr_tb: edge %0d, pipe engines done %b, mbist_done %b", edges, pipes_done, mbist_done);
        end
      end
-@@ -342,6 +418,11 @@ module umber_srr_tb;
+@@ -342,6 +418,11 @@
        $display("umber_srr_tb: mbist_done at edge %0d, outside %0d to %0d", done_edge, BIST_FIRST, BIST_LAST);
        failures++;
      end
