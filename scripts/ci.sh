@@ -60,6 +60,7 @@ step lock signoff lock
 # function of release 1.0's frozen design and of the memory test change, on
 # its patched copy
 step mbist-sources make mbist-sources
+step mbist-pipe-bist-rtl make mbist-pipe-bist-rtl
 side_by_side \
   function-srr_pipe "signoff run signoff/srr_pipe.toml $FUNCTION --out build/signoff/ci.srr_pipe" \
   function-srr_pipe_mbist "signoff run signoff/srr_pipe_mbist.toml $FUNCTION --out build/signoff/ci.srr_pipe_mbist"
