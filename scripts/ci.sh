@@ -61,6 +61,7 @@ step lock signoff lock
 # its patched copy
 step mbist-sources make mbist-sources
 step mbist-pipe-bist-rtl make mbist-pipe-bist-rtl
+step mbist-mutant-proofs make mbist-mutant-proofs mbist-mutant-proofs-case
 side_by_side \
   function-srr_pipe "signoff run signoff/srr_pipe.toml $FUNCTION --out build/signoff/ci.srr_pipe" \
   function-srr_pipe_mbist "signoff run signoff/srr_pipe_mbist.toml $FUNCTION --out build/signoff/ci.srr_pipe_mbist"

@@ -148,3 +148,19 @@ mbist-repair-buffers: $(BUILD)/umber_srr/final.odb $(MBIST)/umber_srr/final.odb
 	python3 eco/mbist/repair_buffers.py --frozen $(BUILD)/umber_srr/final.v \
 		--changed $(MBIST)/umber_srr/final.v --patch $(MBIST)/umber_srr/bist_patch.tcl \
 		--log $(MBIST)/umber_srr/bist.log --liberty $(call patch_libraries,umber_srr)
+
+# mutant proofs: each surviving mutant of the change that no run can catch
+# changes no output of its module from reset
+MBIST_PROOFS = $(patsubst eco/mbist/proofs/%/proof.conf,%,$(sort $(wildcard eco/mbist/proofs/*/proof.conf)))
+.PHONY: mbist-mutant-proofs mbist-mutant-proofs-case
+mbist-mutant-proofs: $(MBIST_SOURCES)/.patched
+	@failed=""; for proof in $(MBIST_PROOFS); do eco/mbist/proofs/prove.sh $$proof || failed="$$failed $$proof"; done; \
+		if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi
+
+# the router's proof on a mutant that the bench catches, which must fail
+mbist-mutant-proofs-case: $(MBIST_SOURCES)/.patched
+	@if eco/mbist/proofs/prove.sh fill_router_ahead eco/mbist/proofs/cases/found_stuck.patch; then \
+		echo "the mutant proof passed a mutant that changes an output"; exit 1; \
+	else \
+		echo "the mutant proof failed the mutant that changes an output, as it must"; \
+	fi

@@ -1,0 +1,2 @@
+TOP=fill_router
+STEPS=4
