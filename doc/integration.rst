@@ -17,6 +17,12 @@ umber_srr-14 is that of release 1.0 (commit 263b797); its figures of the
 outline, pins, bumps and channels stand for 1.1, whose change kept them
 (sign-off ``frozen``).
 
+Release 1.1.1 gives the block's copies nothing new to take. It rebuilds
+release 1.0 from the repository's own frozen sources and release 1.1 as an
+engineering change on it, and its netlists, DEF, GDS and every hand-off view
+are equal, file for file, to those of release 1.1's closing run (run
+umber_srr-17). If you already hold the views of release 1.1, keep them.
+
 
 Outline and pins
 ----------------
@@ -375,8 +381,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from a clean checkout into
-``build/handoff/LEVEL/``, with a generated ``MANIFEST.txt`` that lists each
-file with its generator, corner and mode. Place ``umber_srr`` with its own
+``build/mbist/handoff/LEVEL/``, with a generated ``MANIFEST.txt`` that lists
+each file with its generator, corner and mode. These are the views of the
+memory test change, which ship. The same target builds release 1.0's views
+in ``build/handoff/LEVEL/``, compares the two, and checks both sets against
+the checksums of the released views in ``runs/release-handoff.sha256``. Place ``umber_srr`` with its own
 views; the pipe's views are those that the top was timed with.
 
 .. table:: Hand-off views of each level

@@ -33,3 +33,7 @@ srr_pipe,15-bist-eco,bist,0.0169,0.0,0.0115,,0,,35909e8
 umber_srr,15-bist-eco,bist,0.0818,0.0,0.0132,,0,,e41ef25
 srr_pipe,16-release-1.1,signoff,0.0399,0.0,0.0098,0,0,4651.4,0b2da28
 umber_srr,16-release-1.1,signoff,0.0770,0.0,0.0124,0,0,3132.6,0b2da28
+srr_pipe,17-release-1.1.1,signoff,0.0592,0.0,0.0102,0,0,4572.3,7f29fe2
+umber_srr,17-release-1.1.1,signoff,0.0630,0.0,0.0124,0,0,2866.5,7f29fe2
+srr_pipe_mbist,17-release-1.1.1,signoff,0.0399,0.0,0.0098,0,0,4651.4,7f29fe2
+umber_srr_mbist,17-release-1.1.1,signoff,0.0770,0.0,0.0124,0,0,3132.6,7f29fe2

@@ -89,6 +89,29 @@ To check the changed layouts with the project's own scripts, give make the
 change's folders, for example ``make flat-timing $(make -s
 print-mbist-checked)``.
 
+Tests and proofs of the change
+------------------------------
+
+The test patch gives the memory models an inverting coupling fault, injects
+one in a pipe bank and one in a store memory in the ``bist`` run, and prints
+``FIGURE faults_escaped`` and ``FIGURE bist_cycles``, which the change's
+goals bound. ``make mbist-pipe-bist-rtl`` times a pipe engine alone on the
+patched RTL with the pipe's netlist testbench, and ``make
+netlist-bist-srr_pipe $(make -s print-mbist-checked) NETLIST_STAGE=final``
+on the changed pipe's netlist: ``mbist_done`` must rise exactly 5,123 edges
+after ``mbist_start``.
+
+``proofs/`` holds a proof for each surviving mutant of the change that no
+run catches. ``proofs/NAME/mutant.patch`` is the mutant, on the patched
+copy, and ``proofs/NAME/proof.conf`` the module, the cut instances, the
+harness with the specification's input rules, and the depth.
+``proofs/prove.sh NAME`` reads the original and the mutated RTL into Yosys,
+builds a miter that compares every output and every register of the same
+name, and runs ``sat -tempinduct`` from a start of zeros; only a closed
+induction passes. ``make mbist-mutant-proofs`` runs every proof, and ``make
+mbist-mutant-proofs-case`` checks that a mutant which the bench catches
+fails the same script.
+
 Repair buffers
 --------------
 
