@@ -146,9 +146,15 @@ input sequence that the specification allows tells the mutant apart.
 
 Mutants 91 and 8 are not settled. No test catches them, and their proofs
 did not close in the time of this run: each stays open with the reason
-above, and is listed under the release's known limitations. Release 1.1
-argued them equivalent by reading the RTL (runs 12 and 15), which is not a
-proof and is not counted here.
+above, and is listed under the release's known limitations. By reading the
+RTL, which is no proof: mutant 8 loads bank 2's read word in every cycle,
+and each user of the word (tag compare, the miss queue's victim way, the
+memory test engine) takes it only after a read; mutant 91 loads a free
+entry's key and way in vain, which shows at the pipe's ports only if a fill
+names a free entry, and fills answer the misses that the top took (interface
+specification, section Store and fills). A test that sends such a fill would break the
+specification, so neither can get a test. The attempts, with their harnesses,
+were not committed; ``eco/mbist/proofs/README.rst`` says what each needs.
 
 ``make mbist-mutant-proofs-case`` runs the same script on the router's
 mutant 93 (``found`` stuck at 1), which the bench catches: the base case
