@@ -144,7 +144,9 @@ The rules that a harness assumes are those of the interface specification
 a harness asserts is proved with the rest; a proof under them says that no
 input sequence that the specification allows tells the mutant apart.
 
-Mutants 91 and 8 are not settled. No test catches them, and their proofs
+Mutants 91 and 8 are not settled, and ``signoff/pending`` lists them
+under the own check ``mbist-mutant-proofs`` (after the closing run, which
+ran with the list empty; no sign-off check fails on them). No test catches them, and their proofs
 did not close in the time of this run: each stays open with the reason
 above, and is listed under the release's known limitations. By reading the
 RTL, which is no proof: mutant 8 loads bank 2's read word in every cycle,

@@ -35,8 +35,11 @@ configurations, `srr_pipe` and `umber_srr` (release 1.0) and
 and GDS of both designs equalled those of releases 1.0 and 1.1 file for file,
 and `make handoff` found every view equal to 1.1's
 ([runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst)).
-Nothing is open in `signoff/pending`. Two surviving mutants of the change,
-the pipe's 91 and the top's 8, have no closed proof yet (below).
+`signoff/pending` lists the two misses left open, both of the project's own
+mutant proofs: surviving mutants 91 (pipe) and 8 (top) of the change have
+no closed proof, and no test within the specification reaches them (below).
+The closing run was made with that list empty, since no sign-off check
+fails on them.
 
 The layouts are those of release 1.1, so the table's figures are the same
 as in its closing run. Every figure of the 1.1.1 column comes from run
