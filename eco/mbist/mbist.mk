@@ -150,17 +150,35 @@ mbist-repair-buffers: $(BUILD)/umber_srr/final.odb $(MBIST)/umber_srr/final.odb
 		--log $(MBIST)/umber_srr/bist.log --liberty $(call patch_libraries,umber_srr)
 
 # mutant proofs: each surviving mutant of the change that no run can catch
-# changes no output of its module from reset
+# changes no output of its module from reset. Each proof is a target of its
+# own, so that make -j runs them side by side.
 MBIST_PROOFS = $(patsubst eco/mbist/proofs/%/proof.conf,%,$(sort $(wildcard eco/mbist/proofs/*/proof.conf)))
-.PHONY: mbist-mutant-proofs mbist-mutant-proofs-case
-mbist-mutant-proofs: $(MBIST_SOURCES)/.patched
-	@failed=""; for proof in $(MBIST_PROOFS); do eco/mbist/proofs/prove.sh $$proof || failed="$$failed $$proof"; done; \
-		if [ -n "$$failed" ]; then echo "mutant proofs failed:$$failed"; exit 1; fi
+.PHONY: mbist-mutant-proofs mbist-mutant-proofs-case $(addprefix mbist-mutant-proof-,$(MBIST_PROOFS)) \
+	mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove
+mbist-mutant-proofs: $(addprefix mbist-mutant-proof-,$(MBIST_PROOFS))
+	@echo "mutant proofs: all $(words $(MBIST_PROOFS)) passed"
 
-# the router's proof on a mutant that the bench catches, which must fail
-mbist-mutant-proofs-case: $(MBIST_SOURCES)/.patched
+$(addprefix mbist-mutant-proof-,$(MBIST_PROOFS)): mbist-mutant-proof-%: $(MBIST_SOURCES)/.patched
+	@eco/mbist/proofs/prove.sh $*
+
+# Each engine's proof on a mutant that changes an output, which must fail: the
+# router's proof on found stuck at 1 (caught by the bench), and the miss
+# queue's proof on an entry loaded while it is valid, where dprove must find
+# a counterexample.
+mbist-mutant-proofs-case: mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove
+
+mbist-mutant-proof-case-sat: $(MBIST_SOURCES)/.patched
 	@if eco/mbist/proofs/prove.sh fill_router_ahead eco/mbist/proofs/cases/found_stuck.patch; then \
 		echo "the mutant proof passed a mutant that changes an output"; exit 1; \
 	else \
 		echo "the mutant proof failed the mutant that changes an output, as it must"; \
+	fi
+
+mbist-mutant-proof-case-dprove: $(MBIST_SOURCES)/.patched
+	@mkdir -p $(MBIST)/proofs; eco/mbist/proofs/prove.sh miss_queue_load eco/mbist/proofs/cases/valid_entry_overwrite.patch \
+		| tee $(MBIST)/proofs/case-dprove.out; \
+	if grep -q "^FAIL miss_queue_load: Networks are NOT EQUIVALENT" $(MBIST)/proofs/case-dprove.out; then \
+		echo "the dprove proof found the counterexample of the mutant that changes an output, as it must"; \
+	else \
+		echo "the dprove proof did not find the counterexample of the mutant that changes an output"; exit 1; \
 	fi

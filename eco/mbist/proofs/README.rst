@@ -13,14 +13,28 @@ How a proof works
 ``eco/mbist/proofs/prove.sh NAME`` copies the patched copy's RTL
 (``build/mbist/src/rtl``, from ``make mbist-sources``) twice under
 ``build/mbist/proofs/NAME`` and applies ``NAME/mutant.patch`` to one copy. Yosys reads both copies
-with the module that ``proof.conf`` names as top, builds a miter that compares
-every output, and proves with ``sat -tempinduct`` that no output differs. Only
-an induction that closes within ``STEPS`` passes. A counterexample, a solver
-time-out or a tool error fails, and the trace is left in ``trace.vcd``.
+with the module that ``proof.conf`` names as top and builds a miter that compares
+every output. Two engines prove that no output differs:
 
-The miter also compares each register with the register of the same name in
-the other design, which lets the induction close. ``UNEQUAL`` lists the
-registers that the mutant loads differently and that are left apart.
+* ``sat`` (the default): Yosys's ``sat -tempinduct`` proves the miter by
+  induction from a start of zeros. The miter also compares each register
+  with the register of the same name in the other design, which lets the
+  induction close. Only an induction that closes within ``STEPS`` passes. A
+  counterexample, a solver time-out or a tool error fails, and the trace is
+  left in ``trace.vcd``.
+* ``dprove``: ``merge_registers.py`` feeds each register of the mutant from
+  the original's register of the same name and asserts that their next
+  values are equal; a register named in ``AGREE`` keeps its own value and is
+  asserted equal to the original's only where a condition of the original
+  holds, and the mutant's logic reads the original's value there. Those
+  assertions make the merge exact in every cycle in which none of them fails.
+  Yosys writes the miter as an AIGER model whose registers start at zero, with
+  the harness's assumptions as constraints and every assertion (the outputs,
+  the merge and the harness's invariants) as a bad state. ABC's ``dprove``
+  (sequential equivalence with latch correspondence, induction and property
+  directed reachability, the last limited to ``PDR_TIMEOUT`` seconds) must
+  answer ``Networks are equivalent``. ``UNDECIDED``, a counterexample, a
+  time-out or a tool error fails.
 
 ``proof.conf`` holds the settings:
 
@@ -32,10 +46,17 @@ CUT          Instances taken out: their inputs are compared and their
              outputs become inputs that both designs share
 HARNESS      SystemVerilog files bound into the design, with the input rules
              of the interface specification and the invariants that the
-             induction needs
+             proof needs
+CONNECT      Harness inputs tied to signals inside other instances
 UNEQUAL      Registers left apart
+AGREE        ``REGISTER=CONDITION``: registers that agree with the
+             original's wherever the original's condition wire is high
+             (``{}`` stands for the register's first index); ``dprove`` only
 HOLD         Inputs held at a value in every cycle
-STEPS        Longest induction tried
+ENGINE       ``sat`` or ``dprove``
+STEPS        Longest induction tried (``sat``)
+TIMEOUT      Seconds before the proof fails as undecided
+PDR_TIMEOUT  Seconds of property directed reachability (``dprove``)
 ============ ==============================================================
 
 The memories are cut out in every proof (``models/cells.sv``). A memory's read
@@ -66,27 +87,47 @@ bist_started       top 21, started stuck at 1  mbist_controller mbist_mode chang
 pipe_bist_restart  top 107, restart of an      srr_pipe         mbist_mode static outside reset; mbist_start once
                    active engine                                after reset and only in bist mode (sections Ports
                                                                 and Memory BIST)
+miss_queue_load    pipe 91, entry 28 loaded    srr_pipe         a fill names the entry of a miss that the top has
+                   in vain while another entry                  taken and not yet answered (sections Ports, Miss
+                   is the lowest free one                       and fill messages, and Store and fills); dprove;
+                                                                an entry's key and way agree while it is valid,
+                                                                the fill masks where they are written
+bank_read_word     top 8, bank 2's read word   srr_pipe         mbist_mode static outside reset; mbist_start once
+                   loaded in every cycle                        after reset and only in bist mode; dprove; the
+                                                                read word agrees in the cycle after a read, the
+                                                                miss queue's victim way where bank 2 requested
 ================== =========================== ================ ======================================================
 
 Where the input rules are left out, the mutants of ``bist_started`` and
 ``pipe_bist_restart`` do change outputs. Such inputs break the interface
 specification, so no test may use them.
 
-Not proven yet
---------------
+The last two
+-------------
 
-Two survivors change no output under the interface specification, but their
-proofs at the pipe did not close: the induction timed out after 600 s a step.
+Both survivors are proved at the pipe, where the induction of the ``sat``
+engine had not closed within 600 s a step, with ``dprove``:
 
 * Top mutant 8 loads bank 2's read word in every cycle. Each user of the word
   (the tag compare, the miss queue's victim way and the memory test engine)
   takes it only after a read, as long as the engine runs only in bist mode,
-  after the one start that follows reset.
+  after the one start that follows reset. The harness asserts these uses
+  (a quad's bank read, the engine's check two cycles after its read) as
+  invariants, which the proof proves with the rest. The slot table, the fill
+  writer and the stages after the tag compare (LOD clamp, clamped footprint,
+  tap merge and output) are cut out.
 * Pipe mutant 91 loads entry 28 in vain while another entry is the lowest free
   one. Only a free entry's key and way change, and no fill names a free entry
-  while fills answer the misses that the top took. A fill for a free entry
+  while fills answer the misses that the top took. The harness follows the
+  misses that the top has taken and asserts where each such entry stands: valid
+  and sent, in the fill message, or in the free slot. A fill for a free entry
   writes the other cache way, so the mutant shows at the pipe's ports without
-  that rule.
+  that rule. The quad path's instances and the engine are cut out; the fill
+  writer, the miss queue and the banks stay.
+
+A top mutant proved at the pipe holds at the top, whose pipes keep the pipe's
+input rules (the top sends each pipe one start in bist mode and answers each
+taken miss with one fill).
 
 Running
 -------
@@ -102,8 +143,13 @@ Run one proof::
 Each proof prints one result line, such as
 ``PASS store_writing: Induction step proven: SUCCESS! (15 s)``.
 
-The script must fail on a mutant that changes an output. This target runs the
-router's proof on the caught mutant that holds ``found`` at 1
-(``cases/found_stuck.patch``) and passes only when the proof fails::
+The script must fail on a mutant that changes an output, with each engine.
+This target runs the router's proof on the caught mutant that holds ``found``
+at 1 (``cases/found_stuck.patch``, ``sat``), and the miss queue's proof on a
+mutant that loads entry 0 while it is valid (``cases/valid_entry_overwrite.patch``,
+``dprove``, which must answer with a counterexample, not undecided). It passes
+only when both proofs fail::
 
    make mbist-mutant-proofs-case
+
+``make -j`` runs the proofs side by side.

@@ -22,6 +22,10 @@ HOLD=
 HARNESS=
 STEPS=8
 TIMEOUT=600
+CONNECT=
+AGREE=
+ENGINE=sat
+PDR_TIMEOUT=60
 source "$proofs/$name/proof.conf"
 
 work=build/mbist/proofs/$name
@@ -61,11 +65,17 @@ read_design() {
   fi
   echo "proc"
   echo "flatten"
+  for pair in $CONNECT; do
+    echo "connect -nounset -set ${pair%=*} ${pair#*=}"
+  done
   echo "opt -fast"
   echo "opt_expr -mux_undef"
   echo "formalff -declockgate"
   echo "opt_clean"
   echo "async2sync"
+  if [ "$ENGINE" = dprove ]; then
+    echo "dffunmap"
+  fi
   echo "expose -evert c:* t:\$* %d"
   echo "rename $TOP $2"
   echo "design -stash $2"
@@ -88,6 +98,74 @@ held=""
 for setting in $HOLD; do
   held="$held -set in_${setting%=*} ${setting#*=}"
 done
+
+# The engine 'dprove' proves the miter with ABC's sequential equivalence
+# prover: merge_registers.py feeds the mutant's registers from the original's
+# (AGREE: only where a condition holds) and asserts that they agree, and the
+# prover must show that no assertion of the miter or the harness can fail
+# from the start of zeros under the harness's assumptions.
+if [ "$ENGINE" = dprove ]; then
+  {
+    read_design original gold
+    read_design mutant gate
+    echo "design -copy-from gold -as gold gold"
+    echo "design -copy-from gate -as gate gate"
+    echo "miter -equiv -flatten -make_assert gold gate miter"
+    echo "hierarchy -top miter"
+    for setting in $HOLD; do
+      echo "delete -port w:in_${setting%=*}"
+      echo "connect -set in_${setting%=*} ${setting#*=}"
+    done
+  } > "$work/miter.ys"
+  # the model for the prover: registers start at zero, assumptions become
+  # constraints and assertions bad states
+  {
+    echo "setundef -init -zero"
+    echo "scc -select; simplemap; select -clear"
+    echo "memory_nordff"
+    echo "async2sync"
+    echo "chformal -assume -early"
+    echo "formalff -setundef -clk2ff -ff2anyinit -hierarchy"
+    echo "chformal -live -fair -cover -remove"
+    echo "opt_clean"
+    echo "setundef -undriven -anyseq"
+    echo "formalff -assume"
+    echo "flatten"
+    echo "setattr -unset keep"
+    echo "delete -output"
+    echo "opt -full"
+    echo "techmap"
+    echo "opt -fast"
+    echo "memory_map -formal"
+    echo "formalff -clk2ff -ff2anyinit"
+    echo "simplemap"
+    echo "dffunmap"
+    echo "aigmap"
+    echo "opt_clean"
+    echo "stat"
+    echo "write_aiger -I -B -zinit -map $work/miter.aim $work/miter.aig"
+  } > "$work/aiger.ys"
+
+  echo "$name: proving the mutant equal to the original in $TOP with ABC's dprove"
+  start=$(date +%s)
+  status=PASS
+  PROOF_PREP="$work/miter.ys" PROOF_SAT="script $work/aiger.ys" PROOF_UNEQUAL="$UNEQUAL" PROOF_AGREE="$AGREE" \
+    TMPDIR=/tmp yosys -q -l "$work/miter.log" -y $proofs/merge_registers.py > /dev/null 2>&1 || status=FAIL
+  if [ "$status" = PASS ]; then
+    ( cd "$work" && TMPDIR=/tmp timeout "$TIMEOUT" yosys-abc -c \
+      "read_aiger miter.aig; fold; strash; orpos; dc2; dprove -v -T $PDR_TIMEOUT" ) > "$work/proof.log" 2>&1 || status=FAIL
+  fi
+  seconds=$(( $(date +%s) - start ))
+  result=$( { grep -E "merge_registers:|Networks are|UNDECIDED|[Ff]ailed|ERROR" "$work/miter.log" "$work/proof.log" 2>/dev/null || true; } \
+    | tail -1 | sed "s/^[^:]*: *//; s/^ *//")
+  if [ "$status" = PASS ] && ! grep -q "^Networks are equivalent" "$work/proof.log"; then
+    status=FAIL
+  fi
+  [ "$status" = PASS ] || [ "$seconds" -lt "$TIMEOUT" ] || result="time-out after $TIMEOUT s"
+  echo "$status $name: ${result:-no result line} ($seconds s)"
+  [ "$status" = PASS ]
+  exit
+fi
 
 # write the miter and the induction
 {
