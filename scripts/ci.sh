@@ -42,7 +42,7 @@ side_by_side() {
     local name=${names[$index]}
     if wait "${pids[$index]}"; then
       passed=$((passed + 1))
-      grep -E '^(PASS|FAIL|SIGNOFF)' $logs/$name.log
+      grep -E '^(PASS|FAIL|SIGNOFF|the |mutant proofs)' $logs/$name.log
       echo "=== $name: passed in $((SECONDS - ${starts[$index]})) s"
     else
       failed=$((failed + 1))
@@ -61,13 +61,15 @@ step lock signoff lock
 # its patched copy
 step mbist-sources make mbist-sources
 step mbist-pipe-bist-rtl make mbist-pipe-bist-rtl
-step mbist-mutant-proofs make mbist-mutant-proofs mbist-mutant-proofs-case
 side_by_side \
   function-srr_pipe "signoff run signoff/srr_pipe.toml $FUNCTION --out build/signoff/ci.srr_pipe" \
   function-srr_pipe_mbist "signoff run signoff/srr_pipe_mbist.toml $FUNCTION --out build/signoff/ci.srr_pipe_mbist"
+# The mutant proofs of the change run beside the top's function checks, four
+# at a time.
 side_by_side \
   function-umber_srr "signoff run signoff/umber_srr.toml $FUNCTION --out build/signoff/ci.umber_srr" \
-  function-umber_srr_mbist "signoff run signoff/umber_srr_mbist.toml $FUNCTION --out build/signoff/ci.umber_srr_mbist"
+  function-umber_srr_mbist "signoff run signoff/umber_srr_mbist.toml $FUNCTION --out build/signoff/ci.umber_srr_mbist" \
+  mbist-mutant-proofs "make -j4 -k mbist-mutant-proofs mbist-mutant-proofs-case"
 
 # the placed pipe and its checks
 step flow-srr_pipe make ci-flow

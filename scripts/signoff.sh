@@ -50,7 +50,7 @@ step mbist-own-checks-umber_srr make check-channels check-channels-case check-cl
   check-vt-share-umber_srr $change
 step mbist-netlist-checks make netlist-checks netlist-cases netlist-bist-srr_pipe NETLIST_STAGE=final $change
 step mbist-pipe-bist-rtl make mbist-pipe-bist-rtl
-step mbist-mutant-proofs make mbist-mutant-proofs mbist-mutant-proofs-case
+step mbist-mutant-proofs make -j4 -k mbist-mutant-proofs mbist-mutant-proofs-case
 step mbist-repair-buffers make mbist-repair-buffers
 step mbist-signoff-umber_srr signoff run signoff/umber_srr_mbist.toml --release --out build/signoff/umber_srr_mbist.full
 step ir-map-umber_srr make ir-map IR_LEVEL=umber_srr IR_RUN=build/signoff/umber_srr_mbist.full IR_MAP=runs/umber_srr-ir.png $change
