@@ -102,15 +102,22 @@ on the changed pipe's netlist: ``mbist_done`` must rise exactly 5,123 edges
 after ``mbist_start``.
 
 ``proofs/`` holds a proof for each surviving mutant of the change that no
-run catches. ``proofs/NAME/mutant.patch`` is the mutant, on the patched
-copy, and ``proofs/NAME/proof.conf`` the module, the cut instances, the
-harness with the specification's input rules, and the depth.
-``proofs/prove.sh NAME`` reads the original and the mutated RTL into Yosys,
-builds a miter that compares every output and every register of the same
-name, and runs ``sat -tempinduct`` from a start of zeros; only a closed
-induction passes. ``make mbist-mutant-proofs`` runs every proof, and ``make
-mbist-mutant-proofs-case`` checks that a mutant which the bench catches
-fails the same script.
+run catches; all seven have one. ``proofs/NAME/mutant.patch`` is the mutant,
+on the patched copy, and ``proofs/NAME/proof.conf`` the module, the cut
+instances, the harness with the specification's input rules, and the engine.
+``proofs/prove.sh NAME`` reads the original and the mutated RTL into Yosys
+and builds a miter that compares every output. The engine ``sat`` compares
+every register of the same name too and runs ``sat -tempinduct`` from a start
+of zeros; only a closed induction passes. The engine ``dprove`` merges the
+mutant's registers with the original's, each merge asserted, and has ABC's
+``dprove`` prove the model from zeros; only ``Networks are equivalent``
+passes. ``make mbist-mutant-proofs`` runs every proof (``make -j`` side by
+side), and ``make mbist-mutant-proofs-case`` checks that a mutant which
+changes an output fails each engine: the router's proof on a mutant that the
+bench catches, and with ``dprove``, which must find a counterexample, the
+miss queue's proof on a mutant that loads a valid entry and the bank's proof
+on a mutant that takes the read word a cycle early. ``proofs/README.rst``
+says more.
 
 Repair buffers
 --------------

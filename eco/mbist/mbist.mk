@@ -154,7 +154,7 @@ mbist-repair-buffers: $(BUILD)/umber_srr/final.odb $(MBIST)/umber_srr/final.odb
 # own, so that make -j runs them side by side.
 MBIST_PROOFS = $(patsubst eco/mbist/proofs/%/proof.conf,%,$(sort $(wildcard eco/mbist/proofs/*/proof.conf)))
 .PHONY: mbist-mutant-proofs mbist-mutant-proofs-case $(addprefix mbist-mutant-proof-,$(MBIST_PROOFS)) \
-	mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove
+	mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove-queue mbist-mutant-proof-case-dprove-bank
 mbist-mutant-proofs: $(addprefix mbist-mutant-proof-,$(MBIST_PROOFS))
 	@echo "mutant proofs: all $(words $(MBIST_PROOFS)) passed"
 
@@ -162,10 +162,11 @@ $(addprefix mbist-mutant-proof-,$(MBIST_PROOFS)): mbist-mutant-proof-%: $(MBIST_
 	@eco/mbist/proofs/prove.sh $*
 
 # Each engine's proof on a mutant that changes an output, which must fail: the
-# router's proof on found stuck at 1 (caught by the bench), and the miss
-# queue's proof on an entry loaded while it is valid, where dprove must find
-# a counterexample.
-mbist-mutant-proofs-case: mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove
+# router's proof on found stuck at 1 (caught by the bench), and for dprove,
+# which must find a counterexample, the miss queue's proof on an entry loaded
+# while it is valid and the bank's proof on a read word taken a cycle early.
+mbist-mutant-proofs-case: mbist-mutant-proof-case-sat mbist-mutant-proof-case-dprove-queue \
+	mbist-mutant-proof-case-dprove-bank
 
 mbist-mutant-proof-case-sat: $(MBIST_SOURCES)/.patched
 	@if eco/mbist/proofs/prove.sh fill_router_ahead eco/mbist/proofs/cases/found_stuck.patch; then \
@@ -174,11 +175,19 @@ mbist-mutant-proof-case-sat: $(MBIST_SOURCES)/.patched
 		echo "the mutant proof failed the mutant that changes an output, as it must"; \
 	fi
 
-mbist-mutant-proof-case-dprove: $(MBIST_SOURCES)/.patched
-	@mkdir -p $(MBIST)/proofs; eco/mbist/proofs/prove.sh miss_queue_load eco/mbist/proofs/cases/valid_entry_overwrite.patch \
-		| tee $(MBIST)/proofs/case-dprove.out; \
-	if grep -q "^FAIL miss_queue_load: Networks are NOT EQUIVALENT" $(MBIST)/proofs/case-dprove.out; then \
+# $(1) proof, $(2) case patch
+define dprove_case
+	@mkdir -p $(MBIST)/proofs; eco/mbist/proofs/prove.sh $(1) eco/mbist/proofs/cases/$(2).patch \
+		| tee $(MBIST)/proofs/case-$(2).out; \
+	if grep -q "^FAIL $(1): Networks are NOT EQUIVALENT" $(MBIST)/proofs/case-$(2).out; then \
 		echo "the dprove proof found the counterexample of the mutant that changes an output, as it must"; \
 	else \
 		echo "the dprove proof did not find the counterexample of the mutant that changes an output"; exit 1; \
 	fi
+endef
+
+mbist-mutant-proof-case-dprove-queue: $(MBIST_SOURCES)/.patched
+	$(call dprove_case,miss_queue_load,valid_entry_overwrite)
+
+mbist-mutant-proof-case-dprove-bank: $(MBIST_SOURCES)/.patched
+	$(call dprove_case,bank_read_word,read_word_early)

@@ -145,10 +145,13 @@ Each proof prints one result line, such as
 
 The script must fail on a mutant that changes an output, with each engine.
 This target runs the router's proof on the caught mutant that holds ``found``
-at 1 (``cases/found_stuck.patch``, ``sat``), and the miss queue's proof on a
-mutant that loads entry 0 while it is valid (``cases/valid_entry_overwrite.patch``,
-``dprove``, which must answer with a counterexample, not undecided). It passes
-only when both proofs fail::
+at 1 (``cases/found_stuck.patch``, ``sat``); and, with ``dprove``, which
+must answer with a counterexample and not undecided, the miss queue's proof on
+a mutant that loads entry 0 while it is valid
+(``cases/valid_entry_overwrite.patch``) and the bank's proof on a mutant whose
+bank 2 takes its read word at the edge of the read request, a cycle early
+(``cases/read_word_early.patch``). It passes only when all three proofs
+fail::
 
    make mbist-mutant-proofs-case
 
