@@ -8,3 +8,4 @@ AGREE="u_miss_queue.g_entry?*?.stored_key=u_miss_queue.entry_valid[{}] u_miss_qu
 HOLD="scan_en=0"
 ENGINE=dprove
 TIMEOUT=1200
+PDR_TIMEOUT=600
