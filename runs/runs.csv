@@ -37,3 +37,7 @@ srr_pipe,17-release-1.1.1,signoff,0.0592,0.0,0.0102,0,0,4572.3,7f29fe2
 umber_srr,17-release-1.1.1,signoff,0.0630,0.0,0.0124,0,0,2866.5,7f29fe2
 srr_pipe_mbist,17-release-1.1.1,signoff,0.0399,0.0,0.0098,0,0,4651.4,7f29fe2
 umber_srr_mbist,17-release-1.1.1,signoff,0.0770,0.0,0.0124,0,0,3132.6,7f29fe2
+srr_pipe,18-release-1.1.1-proofs,signoff,0.0592,0.0,0.0102,0,0,4572.3,d467847
+umber_srr,18-release-1.1.1-proofs,signoff,0.0630,0.0,0.0124,0,0,2866.5,d467847
+srr_pipe_mbist,18-release-1.1.1-proofs,signoff,0.0399,0.0,0.0098,0,0,4651.4,d467847
+umber_srr_mbist,18-release-1.1.1-proofs,signoff,0.0770,0.0,0.0124,0,0,3132.6,d467847

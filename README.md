@@ -21,30 +21,32 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Release 1.1.1 is commit 7f29fe2 and is signed off. It changes no cell, wire or
+Release 1.1.1 is commit d467847 and is signed off. It changes no cell, wire or
 view of release 1.1. It puts release 1.1 into the form of an engineering
 change: `rtl/`, the benches, the constraints and the flow are release 1.0's
 frozen design again, which make builds from the checkout, and the memory test
 change of release 1.1 is the ECO `mbist` in [eco/mbist/](eco/mbist/README.rst),
 with its RTL and test patches, its stage scripts and its own sign-off
-configurations. From a clean checkout of 7f29fe2 into an empty `build/`, one
+configurations. From a clean checkout of d467847 into an empty `build/`, one
 `make signoff` gave SIGNOFF PASS with the release bars on all four
 configurations, `srr_pipe` and `umber_srr` (release 1.0) and
 `srr_pipe_mbist` and `umber_srr_mbist` (the change, with `frozen`, `equiv`,
 `rtl` and its goals passing), and every own check passed; the netlists, DEF
 and GDS of both designs equalled those of releases 1.0 and 1.1 file for file,
 and `make handoff` found every view equal to 1.1's
-([runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst)).
-`signoff/pending` lists the two misses left open, both of the project's own
-mutant proofs: surviving mutants 91 (pipe) and 8 (top) of the change have
-no closed proof, and no test within the specification reaches them (below).
-The closing run was made with that list empty, since no sign-off check
-fails on them.
+([runs/umber_srr-18-release-1.1.1-proofs.rst](runs/umber_srr-18-release-1.1.1-proofs.rst),
+after the first closing run at 7f29fe2 in
+[runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst)).
+All seven mutants that survive the change's draw are proved equal to the
+original design by `make mbist-mutant-proofs`, and `signoff/pending` is
+empty. The commits after d467847 add one bad input to the mutant proofs'
+own check (b9c2178) and a longer limit for the last step of one proof
+(run in CI), and change records and documents only.
 
 The layouts are those of release 1.1, so the table's figures are the same
 as in its closing run. Every figure of the 1.1.1 column comes from run
-umber_srr-17 (commit 7f29fe2). The 1.0 column comes from run umber_srr-14 of
-commit 263b797, whose layouts the frozen build equals; run 17 signed the
+umber_srr-18 (commit d467847), which gave the same figures as run 17. The
+1.0 column comes from run umber_srr-14 of commit 263b797, whose layouts the frozen build equals; runs 17 and 18 signed the
 frozen design off again with the same sign-off figures, and did not repeat
 its flat checks.
 
@@ -70,7 +72,7 @@ its flat checks.
 | a pipe engine alone | 5,120 cycles of March C- and backgrounds (plus 3 of start and result) | 5,123 cycles from `mbist_start` to `mbist_done` on RTL and on the final netlist; clean, inverting and neighbouring-word faults judged | 776 cycles; misses the neighbouring-word fault | `make mbist-pipe-bist-rtl`, `make netlist-bist-srr_pipe` |
 | full scan | every chain shifts | 32 pipe and 144 top chains shift in netlist simulation | the same | `make netlist-scan-umber_srr` |
 | four-state reset | no control output unknown after reset | passes at both levels | the same | `make netlist-reset-*` |
-| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; of the 7 survivors 5 proved equal, 2 open | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
+| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
 | coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | the same | sign-off `coverage` |
 | DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | the same | sign-off `drc`, `lvs` |
 | layouts and views against the releases | equal | 16 netlists, DEF and GDS and 72 hand-off files equal to those of 263b797 and 0b2da28 | (the frozen build is 1.0's) | `make release-checksums`, `make handoff` |
@@ -89,8 +91,8 @@ from it, equal to 263b797's build file for file; the memory test change as
 the ECO `mbist` with its patches, stage scripts and four-configuration
 sign-off; the inverting coupling faults in both memory models and the `bist`
 run; the count of escaped faults and the BIST time as the change's goals; a
-pipe engine timed alone; formal proofs for five of the change's seven
-surviving mutants (two stay open); and the breakdown of the top change's
+pipe engine timed alone; formal proofs for all seven of the change's
+surviving mutants; and the breakdown of the top change's
 repair buffers.
 Closed in release 1.1: the new BIST algorithm in the specification and the
 review rows, both engines' RTL, the change on the 1.0 layouts with the
@@ -136,10 +138,12 @@ the content of its inputs changes. Run records and the table of runs are in
 
 ## Release 1.1.1
 
-Release 1.1.1 is commit 7f29fe2, signed off by the closing run of
-[runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst):
+Release 1.1.1 is commit d467847, signed off by the closing run of
+[runs/umber_srr-18-release-1.1.1-proofs.rst](runs/umber_srr-18-release-1.1.1-proofs.rst):
 `make signoff` from a clean checkout into an empty `build/`, then `make
-handoff handoff-cases`.
+handoff handoff-cases`. The first closing run, at commit 7f29fe2
+([runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst)),
+left two mutants unproved; run 18 repeats it with their proofs.
 
 The repository now holds two designs:
 
@@ -169,12 +173,16 @@ What 1.1.1 changed:
   34 faults escape), `FIGURE faults_escaped` and `FIGURE bist_cycles` as
   the change's goals, and a pipe engine timed alone in the pipe testbench
   (5,123 cycles from `mbist_start` to `mbist_done`, on RTL and netlist).
-- The change's seven surviving mutants: the top's 12, 13, 21, 99 and 107
-  are proved by `make mbist-mutant-proofs` (an induction on a miter of the
-  mutated and the original module from reset, every output compared, under
-  the input rules of the interface specification), and a caught mutant
-  fails the same script. The pipe's 91 and the top's 8 are open: their
-  proofs timed out, and no test catches them.
+- The change's seven surviving mutants are proved equal to the original by
+  `make mbist-mutant-proofs`, each on a miter of the mutated and the
+  original module from a start of zeros, every output compared, under the
+  input rules of the interface specification. The top's 12, 13, 21, 99 and
+  107 close by induction in Yosys; the pipe's 91 (an entry of the miss queue
+  loaded in vain) and the top's 8 (a bank's read word loaded in every cycle)
+  by ABC's sequential equivalence prover, with the mutant's registers
+  merged with the original's and each merge asserted (183 s and 264 s).
+  Mutants that change an output fail each engine, as
+  `make mbist-mutant-proofs-case` checks.
 - The top change's 2,608 repair buffers, broken down by `make
   mbist-repair-buffers`: the 456 design and 814 setup buffers serve paths
   through the new engine (781 of 811 and 1,959 of 1,960 endpoints), while
@@ -187,9 +195,9 @@ What 1.1.1 changed:
 
 Known limitations:
 
-- Mutants 91 (pipe, `miss_queue` entry load) and 8 (top, a pipe bank's
-  read word) survive the change's draw with no closed proof and no test
-  that catches them; release 1.1 argued them equivalent by reading only.
+- The mutant proofs start both designs with every register at zero. A
+  register without reset can power up otherwise, and no proof covers such
+  starts.
 - About 1,300 of the top change's hold buffers pad paths that the change
   did not make (most between pipe outputs and output ports); no recovery
   run has taken them out.
