@@ -66,9 +66,10 @@ that the engine runs only after the start, that no quad is in the pipe in
 bist mode, and that each use of bank 2's word (a quad that read the bank,
 the engine's check two cycles after its read) follows a read.
 
-Top mutant 8 is proved in the pipe: the top's pipes keep the pipe's input
-rules, since the top changes ``mbist_mode`` only in reset and sends each
-pipe one start.
+Top mutant 8 is proved in the pipe. That holds at the top as long as the top
+keeps the pipe's input rules, which the interface specification sets for it
+(the mode changes only in reset, one start a pipe); no proof at the top shows
+that it keeps them.
 
 Each engine was seen to fail on a mutant that changes an output, and
 ``make mbist-mutant-proofs-case`` checks it:

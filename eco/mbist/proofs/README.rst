@@ -120,14 +120,16 @@ engine had not closed within 600 s a step, with ``dprove``:
   one. Only a free entry's key and way change, and no fill names a free entry
   while fills answer the misses that the top took. The harness follows the
   misses that the top has taken and asserts where each such entry stands: valid
-  and sent, in the fill message, or in the free slot. A fill for a free entry
-  writes the other cache way, so the mutant shows at the pipe's ports without
-  that rule. The quad path's instances and the engine are cut out; the fill
+  and sent, in the fill message, or in the free slot. Without that rule the
+  proof cannot hold: by reading the RTL, a fill for a free entry would write
+  the way that the mutant loaded in vain (no run has shown it at the ports).
+  The quad path's instances and the engine are cut out; the fill
   writer, the miss queue and the banks stay.
 
-A top mutant proved at the pipe holds at the top, whose pipes keep the pipe's
-input rules (the top sends each pipe one start in bist mode and answers each
-taken miss with one fill).
+A top mutant proved at the pipe holds at the top as long as the top keeps the
+pipe's input rules, which the interface specification sets for it (the mode
+changes only in reset, one start a pipe in bist mode, one fill for each
+taken miss); no proof at the top shows that it keeps them.
 
 Running
 -------
