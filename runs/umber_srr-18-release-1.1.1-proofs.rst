@@ -180,5 +180,7 @@ took 339 and 434 s, and the dprove cases 325 and 165 s.
 
 Commit dfedbe2 then gave the miss queue proof's last step 600 s in place of
 dprove's default of 60 s (it took 7 s in the closing run); the proof is the
-same when the step ends earlier. The README gives CI's time on the landing
-commit.
+same when the step ends earlier. On a clean clone of commit bea5375, whose
+scripts and sources are those of the commits after it, ``.ci/run`` passed 14
+of 14 steps in 763 s (13 minutes); the proofs of 91 and 8 took 334 and 421 s
+there, and the dprove cases 321 and 165 s.

@@ -41,7 +41,10 @@ All seven mutants that survive the change's draw are proved equal to the
 original design by `make mbist-mutant-proofs`, and `signoff/pending` is
 empty. The commits after d467847 add one bad input to the mutant proofs'
 own check (b9c2178) and a longer limit for the last step of one proof
-(run in CI), and change records and documents only.
+(run in CI), and change records and documents only. `.ci/run` on a clean
+clone of bea5375, whose scripts and sources are the landing commit's, with
+an empty HOME passed 14 of 14 steps in 763 s (13 minutes), the mutant proofs
+four at a time beside the top's function checks.
 
 The layouts are those of release 1.1, so the table's figures are the same
 as in its closing run. Every figure of the 1.1.1 column comes from run
@@ -112,7 +115,7 @@ that each one runs. `make` with no target places the pipe.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: lock, design, bench, coverage and mutants of both designs at both levels (the change's patched copy made first), the pipe engine's own BIST check, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks that `.ci/run` calls: lock, design, bench, coverage and mutants of both designs at both levels (the change's patched copy made first), the pipe engine's own BIST check, the change's mutant proofs and their bad inputs, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
 | `make place-srr_pipe` | the frozen pipe through placement from its RTL |
 | `make gds-srr_pipe`, `make gds-umber_srr` | a level of release 1.0's frozen design to GDS, in `build/LEVEL/` |
 | `make mbist-sources` | the change's patched copy of the RTL, benches and models, in `build/mbist/src/` |
