@@ -150,3 +150,12 @@ loads an engine cell, and ``pipe`` those that start at a pipe output.
 
 The script stops with exit code 1 when an input is missing, a cell has no
 Liberty, a buffer drives nothing, or the counts disagree with the log.
+``--endpoints FILE`` also writes each endpoint by name, with its kind, class
+and fan-in, one a line.
+
+The pipe's change is sorted the same way. Its setup repair rebuilt cones of
+logic (``RSZ-9903``), so its rebuilt cells (``remap``) count as the engine's,
+the engine cells that the cones took out may be missing, and the design and
+setup buffers may fall short of the log's count by those that the cones took
+out, never exceed it. Without that log line each of these stops the script
+as before.

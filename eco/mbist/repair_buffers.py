@@ -21,6 +21,11 @@ KIND_ORDER = ["design", "setup", "hold"]
 # the cells that the database edits add beside the patch's own
 ISOLATION_PREFIX = "eco_bist_isolation_"
 
+# Cells of the cones that the setup repair rebuilds. A start cell is never
+# rebuilt, since every start cell is kept as it is, so these stand for the
+# engine's logic.
+REBUILT_PREFIX = "remap"
+
 # physical cells without Liberty, which carry no pin
 PHYSICAL = re.compile(r"(FILLER|FILLERxp5|TAPCELL|DECAPx\d+)_ASAP7_75t_[RL]$")
 
@@ -262,6 +267,7 @@ def main():
     parser.add_argument("--patch", required=True, help="database edits of the change")
     parser.add_argument("--log", required=True, help="log of the change's layout stage")
     parser.add_argument("--liberty", required=True, nargs="+", help="Liberty of the cells, memories and blocks")
+    parser.add_argument("--endpoints", help="file for the endpoints of every kind and class, one a line")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -308,14 +314,25 @@ def main():
     if through:
         fail(f"{', '.join(through)} pass signals through combinationally, which the fan-in walk does not follow")
 
+    # count the cones that the setup repair rebuilt
+    cones = 0
+    with open(arguments.log) as handle:
+        for line in handle:
+            if match := re.search(r"RSZ-9903\] Rebuilt (\d+) cones of logic", line):
+                cones += int(match.group(1))
+
     # check that the engine is in place
+    # A rebuilt cone takes engine cells out, and only then may some be missing.
     missing = sorted(engine - set(changed.cells))
-    if missing:
+    if missing and not cones:
         fail(f"{len(missing)} engine cells are not in the changed netlist, first {missing[0]}")
+    if missing:
+        say(f"{len(missing)} engine cells taken out by {cones} rebuilt cones")
 
     # sort the added cells by kind
     repair = defaultdict(list)
     isolation = set()
+    rebuilt = set()
     fill = 0
     for name, master in changed.cells.items():
         if name in frozen.cells or name in engine:
@@ -326,14 +343,17 @@ def main():
             fill += 1
         elif name.startswith(ISOLATION_PREFIX):
             isolation.add(name)
+        elif re.sub(r"\d+$", "", name) == REBUILT_PREFIX and cones:
+            rebuilt.add(name)
         elif re.sub(r"\d+$", "", name) not in KINDS:
             fail(f"added cell {name} ({master}) is of no known repair")
         elif not library[master].is_buffer():
             fail(f"repair cell {name} ({master}) is neither a buffer nor an inverter")
         else:
             repair[KINDS[re.sub(r"\d+$", "", name)]].append(name)
-    changes = engine | isolation
+    changes = engine | isolation | rebuilt
     say(f"added cells: {len(engine)} engine, {len(isolation)} isolation, "
+        + (f"{len(rebuilt)} rebuilt, " if rebuilt else "")
         + ", ".join(f"{len(repair[kind])} {kind}" for kind in KIND_ORDER) + f", {fill} fill")
 
     # check the counts against the log
@@ -355,8 +375,14 @@ def main():
         fail(f"{arguments.log}: no repair lines")
     if len(repair["hold"]) != inserted["hold"]:
         fail(f"{len(repair['hold'])} hold buffers in the netlist, {inserted['hold']} in the log")
-    if len(repair["design"]) + len(repair["setup"]) != inserted["design"] + inserted["setup"] - removed:
+    # A rebuilt cone can also take out buffers that no RSZ-0059 line counts,
+    # so with rebuilt cones the netlist may hold fewer, never more.
+    kept = len(repair["design"]) + len(repair["setup"])
+    logged = inserted["design"] + inserted["setup"] - removed
+    if kept > logged or (kept < logged and not cones):
         fail("the design and setup buffers of the netlist do not add up to the log's")
+    if kept < logged:
+        say(f"{logged - kept} design and setup buffers taken out by the rebuilt cones")
 
     # index the drivers and loads of each net
     drivers = {}
@@ -506,6 +532,19 @@ def main():
             pipe = [endpoint for endpoint in targets if not results[endpoint][0] and results[endpoint][2]]
             say(f"{kind:<7} {group:<18} {len(buffers):>7} {len(targets):>9} {len(through):>7} "
                 f"{len(targets) - len(through):>9} {len(shared):>6} {len(pipe):>5}")
+
+    # list the endpoints of every kind and class
+    if arguments.endpoints:
+        with open(arguments.endpoints, "w") as handle:
+            handle.write("kind\tclass\tendpoint\tfanin\tshared\tpipe\n")
+            for kind in KIND_ORDER:
+                for group in sorted(endpoints_of[kind]):
+                    for name, pin in sorted(endpoints_of[kind][group]):
+                        through, shared, pipe = results[(name, pin)]
+                        label = pin if name == "port" else f"{name}/{pin}"
+                        handle.write(f"{kind}\t{group}\t{label}\t{'changed' if through else 'unchanged'}\t"
+                                     f"{int(shared and not through)}\t{int(pipe and not through)}\n")
+        say(f"endpoints written to {arguments.endpoints}")
     reached = {group for kind in KIND_ORDER for group in buffers_of[kind]}
     unreached = [group for group in ("clock gate enable", "clock gate test", "register clock", "clock gate clock")
                  if group not in reached]
