@@ -390,3 +390,5 @@ ir-map:
 
 include flow/handoff/handoff.mk
 include eco/mbist/mbist.mk
+include eco/recover/recover.mk
+include eco/recover/causes/causes.mk

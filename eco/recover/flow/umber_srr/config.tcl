@@ -1,0 +1,22 @@
+# umber_srr settings of the recovery
+
+source eco/mbist/flow/umber_srr/config.tcl
+set start build/mbist/umber_srr/final.odb
+set build build/recover/umber_srr
+set views build/recover/views
+set clock_ports {tclk pclk}
+
+# limits of the recovery
+# A removal or swap must leave every path through it the frozen flow's hold
+# margin and the release's setup target plus the ECO's setup margin, and 2 ps
+# more for the wires that it reroutes.
+set hold_limit [expr {$hold_margin + 2.0}]
+set setup_limit [expr {63.0 + $eco_setup_margin}]
+set setup_repair_margin $setup_limit
+
+# the new engine's cells, and the buffer that takes their load off late nets
+set engine_patterns {eco_bist_* u_residency_store.u_bist.*}
+set isolation_buffer BUFx2_ASAP7_75t_R
+
+# the frozen design's netlist, whose repair buffers other than hold stay
+set frozen_netlist build/umber_srr/final.v
