@@ -36,6 +36,11 @@ Stage                       What it does
                             new cells are placed with every start cell held, the touched
                             nets are routed again, and the paths that the routed wires
                             leave late are mended once more.
+``mend.tcl``                At the fast corner, with every mode, the routed database is
+                            timed again. The late-path repairs of the slow corner can
+                            take hold slack, so where hold is under the margin and under
+                            what the change's layout had, the ends that miss are repaired
+                            and their nets routed again.
 ``final.tcl``               Fill and the final database, DEF and netlist.
 ``check.tcl``               Every mode on extracted wires, one session a corner.
 ``srr_pipe/views.tcl``      The recovered pipe's abstract and timing views, one session a
@@ -55,7 +60,7 @@ Limit                       srr_pipe                      umber_srr
 Hold, every mode at FF      12 ps                         12 ps
 Setup, every mode at SS     64.2 ps                       68.0 ps
 Late-path repair at SS      54.5 ps                       68.0 ps
-Electrical limits           10% of each limit left, or    10% of each limit left, or
+Electrical limits           25% of each limit left, or    50% of each limit left, or
                             no less than before           no less than before
 ==========================  ============================  ==============================
 
@@ -66,6 +71,12 @@ margin. A change that leaves a path under the limit is taken back unless the
 path keeps all that it had. The flow's extraction reads the pipe's setup at
 SS 9.7 to 10.0 ps worse than sign-off on the layouts of releases 1.0 and 1.1,
 so the pipe's late-path repair aims at the target less that, plus the margin.
+
+The trials time a joined net on estimated wires, which come out short of the
+routed ones. With 10% of each electrical limit kept, one joined net of the
+pipe came out 6% over its slew limit once routed; with 25%, 100 pins of the
+top did, since the top's joined nets run longer. The guards above are set
+from those runs, and the mend after routing repairs what is left.
 
 The buffers tried are the hold buffers of both flows and every repair buffer
 that the memory test change added. The frozen flow's design and setup

@@ -36,7 +36,7 @@ for name in removed - set(classes):
     if name in slow or name in fast:
         fail(f"{name} was removed but is no repair buffer of the record")
 
-table = defaultdict(lambda: {"tried": 0, "removed": 0, "fast": 0, "slow": 0, "hold": None, "setup": None})
+table = defaultdict(lambda: {"tried": 0, "removed": 0, "fast": 0, "slow": 0, "limits": 0, "hold": None, "setup": None})
 
 
 def worst(current, value):
@@ -61,7 +61,17 @@ for name, (_, kind, origin, klass, _) in classes.items():
     if row[2] == "kept":
         entry["slow"] += 1
         if row[3] == "trial":
-            entry["setup"] = worst(entry["setup"], float(row[5]))
+            if len(row) < 9:
+                fail(f"{name}: no reason for keeping it at the slow corner")
+            reasons = row[8].split(",")
+            if "setup" in reasons:
+                entry["setup"] = worst(entry["setup"], float(row[5]))
+            if "hold" in reasons:
+                entry["hold"] = worst(entry["hold"], float(row[7]))
+            if "limits" in reasons:
+                entry["limits"] += 1
+        elif row[3] == "estimate":
+            entry["hold"] = worst(entry["hold"], float(row[6]))
         if name in removed:
             fail(f"{name} was kept at the slow corner but is not in the layout")
         continue
@@ -74,13 +84,15 @@ def cell(value):
     return "-" if value is None else f"{value:.1f}"
 
 
-print(f"buffer_record: {level}: repair buffers removed and kept, and the worst slack (ps) that a kept one would leave")
-print(f"buffer_record: {'kind':7} {'origin':7} {'class':16} {'tried':>6} {'removed':>8} {'kept FF':>8} {'kept SS':>8} {'hold':>7} {'setup':>7}")
+print(f"buffer_record: {level}: repair buffers removed and kept, the kept ones for hold at FF and for setup, hold or")
+print("buffer_record: electrical limits at SS, and the worst slack (ps) that a kept one would leave without it")
+print(f"buffer_record: {'kind':7} {'origin':7} {'class':16} {'tried':>6} {'removed':>8} {'kept FF':>8} {'kept SS':>8} "
+      f"{'limits':>7} {'hold':>7} {'setup':>7}")
 totals = defaultdict(int)
 for (kind, origin, klass) in sorted(table):
     entry = table[(kind, origin, klass)]
     print(f"buffer_record: {kind:7} {origin:7} {klass:16} {entry['tried']:6} {entry['removed']:8} {entry['fast']:8} "
-          f"{entry['slow']:8} {cell(entry['hold']):>7} {cell(entry['setup']):>7}")
+          f"{entry['slow']:8} {entry['limits']:7} {cell(entry['hold']):>7} {cell(entry['setup']):>7}")
     for key in ("tried", "removed", "fast", "slow"):
         totals[key] += entry[key]
 print(f"buffer_record: {'all':7} {'':7} {'':16} {totals['tried']:6} {totals['removed']:8} {totals['fast']:8} {totals['slow']:8}")

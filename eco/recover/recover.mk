@@ -44,9 +44,20 @@ $(RECOVER)/%/recover.odb: $(RECOVER)/%/recover.digest
 		|| { grep '^recover' $(RECOVER)/$*/recover.log; exit 1; }
 	@cat $(RECOVER)/$*/reports/recover.summary.txt
 
+# hold mend at the fast corner
+$(RECOVER)/%/mend.digest: $(RECOVER)/%/recover.odb FORCE
+	$(call digest,$(RECOVER)/$*/recover.def $(RECOVER)/$*/select.start.txt $(call recover_inputs,$*) \
+		eco/recover/flow/mend.tcl eco/recover/flow/$*/mend.tcl)
+
+$(RECOVER)/%/mend.odb: $(RECOVER)/%/mend.digest
+	@echo "hold mend of the recovery: $*"
+	FLOW_CORNER=fast $(LAYOUT) -log $(RECOVER)/$*/mend.log eco/recover/flow/$*/mend.tcl > /dev/null \
+		|| { grep '^recover' $(RECOVER)/$*/mend.log; exit 1; }
+	@cat $(RECOVER)/$*/reports/mend.summary.txt
+
 # fill and final database
-$(RECOVER)/%/final.digest: $(RECOVER)/%/recover.odb FORCE
-	$(call digest,$< $(RECOVER)/$*/recover.def $(call recover_inputs,$*) eco/recover/flow/final.tcl \
+$(RECOVER)/%/final.digest: $(RECOVER)/%/mend.odb FORCE
+	$(call digest,$(RECOVER)/$*/mend.def $(call recover_inputs,$*) eco/recover/flow/final.tcl \
 		eco/recover/flow/$*/final.tcl)
 
 $(RECOVER)/%/final.odb: $(RECOVER)/%/final.digest
@@ -85,14 +96,19 @@ recover-gds-%: $(RECOVER)/%/final.gds ;
 recover-layouts: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/final.gds)
 
 # the frozen section of each level's sign-off of the recovery
-recover-frozen: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/recover.odb)
+recover-frozen: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/mend.odb)
 	for level in $(LEVELS); do \
-		python3 eco/recover/frozen_exceptions.py $$level $(RECOVER)/$$level/recover.changes.tsv \
-			signoff/$${level}_recover.frozen.toml || exit 1; \
+		python3 eco/recover/frozen_exceptions.py $$level signoff/$${level}_recover.frozen.toml \
+			$(RECOVER)/$$level/recover.changes.tsv $(RECOVER)/$$level/mend.changes.tsv || exit 1; \
 	done
 
 # the buffers removed and kept, by kind, origin and endpoint class
-recover-buffers: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/recover.odb)
+$(RECOVER)/%/classes.tsv: $(RECOVER)/%/select.hold.tsv eco/recover/flow/classes.tcl eco/recover/flow/%/classes.tcl
+	@echo "endpoint classes of the repair buffers: $*"
+	$(LAYOUT) -log $(RECOVER)/$*/classes.log eco/recover/flow/$*/classes.tcl > /dev/null \
+		|| { grep '^recover' $(RECOVER)/$*/classes.log; exit 1; }
+
+recover-buffers: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/recover.odb $(RECOVER)/$(level)/classes.tsv)
 	for level in $(LEVELS); do \
 		python3 eco/recover/buffer_record.py $$level $(RECOVER)/$$level || exit 1; \
 	done
@@ -124,8 +140,8 @@ recover-cases:
 		echo "the buffer record failed the buffer kept in the layout, as it must"; \
 	fi
 	@mkdir -p $(RECOVER)/cases
-	@if python3 eco/recover/frozen_exceptions.py case tests/cases/recover/kept_in_layout/recover.changes.tsv \
-		$(RECOVER)/cases/frozen.toml; then \
+	@if python3 eco/recover/frozen_exceptions.py case $(RECOVER)/cases/frozen.toml \
+		tests/cases/recover/kept_in_layout/recover.changes.tsv; then \
 		echo "the frozen section was written for changes that remove no cell"; exit 1; \
 	else \
 		echo "the frozen section failed the changes that remove no cell, as it must"; \

@@ -2,7 +2,7 @@
 
 source flow/common/setup.tcl
 
-read_db $build/recover.odb
+read_db $build/mend.odb
 set ::clock_tree_built 1
 read_timing
 

@@ -69,3 +69,12 @@ proc recover_scene_summary {} {
     }
     return $lines
 }
+
+# the worst slack over every scene, in ps
+proc recover_worst {min_max} {
+    set worst 1e9
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]])}]
+    }
+    return $worst
+}

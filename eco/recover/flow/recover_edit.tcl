@@ -122,12 +122,12 @@ proc recover_electrical {} {
         [sta::max_fanout_check_slack_limit]]
 }
 
-# A change keeps the limits if each share stays at 25% or as it was. The
-# trials time a joined net on estimated wires: with 10%, the routed slew of
-# one joined net came out 6% over its limit.
+# A change keeps the limits if each share stays at the level's guard or as
+# it was. The trials time a joined net on estimated wires, which come out
+# short of the routed ones.
 proc recover_electrical_kept {before after} {
     foreach old $before new $after {
-        if {$new < min($old, 0.25)} {
+        if {$new < min($old, $::electrical_guard)} {
             return 0
         }
     }
@@ -180,7 +180,8 @@ proc buffer_terms {name} {
 
 # try each buffer of the list without it, in the order given
 # Returns the lines of the record: name, kind, verdict, how it was judged,
-# and for each check the worst slack through it with and without it.
+# for each check the worst slack through it with and without it, and what a
+# kept buffer would have broken.
 proc try_buffers {names checks} {
     upvar #0 hold_limit hold_limit setup_limit setup_limit
     set lines {}
@@ -217,6 +218,7 @@ proc try_buffers {names checks} {
             continue
         }
         set verdict removed
+        set reasons {}
         set worst {}
         foreach check $checks {
             set limit [expr {$check eq "min" ? $hold_limit : $setup_limit}]
@@ -226,10 +228,12 @@ proc try_buffers {names checks} {
             lappend worst $through_before $through_after
             if {$through_after < min($through_before, $limit) || $others_after < min($others_before, $limit)} {
                 set verdict kept
+                lappend reasons [expr {$check eq "min" ? "hold" : "setup"}]
             }
         }
-        if {$verdict eq "removed" && ![recover_electrical_kept $electrical [recover_electrical]]} {
+        if {![recover_electrical_kept $electrical [recover_electrical]]} {
             set verdict kept
+            lappend reasons limits
         }
         if {$verdict eq "removed"} {
             end_trial -keep
@@ -237,7 +241,7 @@ proc try_buffers {names checks} {
         } else {
             end_trial -undo
         }
-        lappend lines [list $name [recover_kind $name] $verdict trial {*}$worst]
+        lappend lines [list $name [recover_kind $name] $verdict trial {*}$worst [join $reasons ,]]
     }
     return $lines
 }

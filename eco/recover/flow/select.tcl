@@ -24,6 +24,9 @@ puts "recover: $corner corner at the start"
 foreach line [recover_scene_summary] {
     puts "recover:   $line"
 }
+set channel [open $build/select.start.txt w]
+puts $channel [recover_worst min]
+close $channel
 
 # hold of every repair buffer, those with most slack first
 set candidates [recover_candidates $clock_ports]

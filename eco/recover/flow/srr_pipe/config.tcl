@@ -13,6 +13,10 @@ set clock_ports {tclk}
 set hold_limit [expr {$hold_margin + 2.0}]
 set setup_limit [expr {59.2 + $eco_setup_margin}]
 
+# share of each electrical limit that a trial must leave
+# With 10%, the routed slew of one joined net came out 6% over its limit.
+set electrical_guard 0.25
+
 # the new engine's cells, and the buffer that takes their load off late nets
 set engine_patterns {eco_bist_* u_pipe_bist.*}
 set isolation_buffer BUFx2_ASAP7_75t_R

@@ -14,6 +14,11 @@ set hold_limit [expr {$hold_margin + 2.0}]
 set setup_limit [expr {63.0 + $eco_setup_margin}]
 set setup_repair_margin $setup_limit
 
+# share of each electrical limit that a trial must leave
+# The top's joined nets run longer than the pipe's: with 25%, 100 pins came
+# out over their slew limit once routed.
+set electrical_guard 0.5
+
 # the new engine's cells, and the buffer that takes their load off late nets
 set engine_patterns {eco_bist_* u_residency_store.u_bist.*}
 set isolation_buffer BUFx2_ASAP7_75t_R
