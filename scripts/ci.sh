@@ -56,6 +56,10 @@ side_by_side() {
 FUNCTION="--only lock,design,bench,coverage,mutants"
 
 step lock signoff lock
+# The recovery's configurations take the change's design and benches, which
+# the function checks below run; their own check here is the lock.
+step lock-recover sh -c "signoff run signoff/srr_pipe_recover.toml --only lock --out build/signoff/ci.srr_pipe_recover \
+  && signoff run signoff/umber_srr_recover.toml --only lock --out build/signoff/ci.umber_srr_recover"
 
 # function of release 1.0's frozen design and of the memory test change, on
 # its patched copy
@@ -73,7 +77,7 @@ side_by_side \
 
 # the placed pipe and its checks
 step flow-srr_pipe make ci-flow
-step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case
+step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case recover-cases
 step netlist-srr_pipe make netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case
 step equivalence-srr_pipe make equiv-srr_pipe
 step early-srr_pipe make early-srr_pipe

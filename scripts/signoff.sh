@@ -61,8 +61,39 @@ step flat-timing make flat-timing flat-timing-case $flat $change
 step hierarchy-skew make hier-skew hier-skew-case $flat $change
 step clock-slew make -j3 clock-slew clock-slew-case $flat $change
 
-# layout pictures of both levels as shipped
+# layout pictures of the change's levels
 step pictures make runs/srr_pipe.png runs/umber_srr.png $change
+
+# the recovery: layouts, their timing, frozen sections and buffer record,
+# and the earlier releases' layouts again
+recover="$(make -s print-recover-checked)"
+step recover-layouts make recover-layouts recover-checks
+step recover-frozen-sections sh -c 'make recover-frozen && git diff --exit-code signoff/srr_pipe_recover.frozen.toml signoff/umber_srr_recover.frozen.toml'
+step recover-buffers make recover-buffers
+step recover-release-checksums make release-checksums
+
+# the recovered pipe: own checks and sign-off
+step recover-own-checks-srr_pipe make own-checks-srr_pipe $recover
+step recover-signoff-srr_pipe signoff run signoff/srr_pipe_recover.toml --release --out build/signoff/srr_pipe_recover.full
+step recover-ir-map-srr_pipe make ir-map IR_LEVEL=srr_pipe IR_RUN=build/signoff/srr_pipe_recover.full \
+  IR_MAP=runs/srr_pipe-ir-recover.png $recover
+
+# the recovered top: own checks and sign-off
+step recover-own-checks-umber_srr make check-channels check-clock-density-umber_srr check-vt-share-umber_srr $recover
+step recover-netlist-checks make netlist-checks netlist-bist-srr_pipe NETLIST_STAGE=final $recover
+step recover-signoff-umber_srr signoff run signoff/umber_srr_recover.toml --release --out build/signoff/umber_srr_recover.full
+step recover-ir-map-umber_srr make ir-map IR_LEVEL=umber_srr IR_RUN=build/signoff/umber_srr_recover.full \
+  IR_MAP=runs/umber_srr-ir-recover.png $recover
+
+# the recovery across the hierarchy
+flat="FLAT_TOP=build/signoff/umber_srr_recover.full FLAT_PIPE=build/signoff/srr_pipe_recover.full"
+step recover-flat-timing make flat-timing $flat $recover
+step recover-hierarchy-skew make hier-skew $flat $recover
+step recover-clock-slew make -j3 clock-slew $flat $recover
+step recover-pictures make runs/srr_pipe-recover.png runs/umber_srr-recover.png
+
+# causes of the recovery, read from both earlier releases' layouts and runs
+step recover-causes make recover-causes
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "signoff: $passed passed, $failed failed"

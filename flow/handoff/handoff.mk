@@ -1,13 +1,13 @@
 # Hand-off views of both levels
 
-# The shipped views are those of the memory test change. HANDOFF_LAYOUTS,
+# The shipped views are those of the recovery. HANDOFF_LAYOUTS,
 # HANDOFF_VIEWS and HANDOFF_CONFIGS name its layouts, the memory views and
 # the settings that the scripts read.
-HANDOFF := $(BUILD)/mbist/handoff
-HANDOFF_SCRATCH := $(BUILD)/mbist/scratch/handoff
-HANDOFF_LAYOUTS := $(BUILD)/mbist
-HANDOFF_VIEWS := $(BUILD)/mbist/views
-HANDOFF_CONFIGS := eco/mbist/flow
+HANDOFF := $(BUILD)/recover/handoff
+HANDOFF_SCRATCH := $(BUILD)/recover/scratch/handoff
+HANDOFF_LAYOUTS := $(BUILD)/recover
+HANDOFF_VIEWS := $(BUILD)/recover/views
+HANDOFF_CONFIGS := eco/recover/flow
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist
 HANDOFF_CHECKS := $(HANDOFF)/checks
@@ -24,12 +24,13 @@ HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF
 handoff_mode = $(basename $*)
 handoff_corner = $(patsubst .%,%,$(suffix $*))
 
-.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0 handoff-checksums
+.PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0 \
+	handoff-release-1.1 handoff-checksums
 
-handoff: handoff-views handoff-checks handoff-release-1.0 handoff-checksums
+handoff: handoff-views handoff-checks handoff-release-1.1 handoff-release-1.0 handoff-checksums
 
-# both designs' views against those of releases 1.0 and 1.1
-handoff-checksums: handoff-release-1.0
+# both designs' views of releases 1.0 and 1.1 against those released
+handoff-checksums: handoff-release-1.0 handoff-release-1.1
 	@echo "hand-off views against the releases' builds"
 	sha256sum --check --strict --quiet runs/release-handoff.sha256
 
@@ -72,6 +73,22 @@ $(HANDOFF)/$(1)/MANIFEST.txt: flow/handoff/manifest.tcl $(HANDOFF)/$(1)/$(1).gds
 	tclsh flow/handoff/manifest.tcl $(1) $(HANDOFF)/$(1) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the views against those of release 1.1, the memory test change's, built in
+# the tree
+# The abstracts must be equal; the timing views' figures that moved are
+# listed.
+HANDOFF_1_1 := $(BUILD)/mbist/handoff
+handoff-release-1.1: handoff-views
+	$(MAKE) handoff-views HANDOFF=$(HANDOFF_1_1) HANDOFF_SCRATCH=$(BUILD)/mbist/scratch/handoff \
+		HANDOFF_LAYOUTS=$(BUILD)/mbist HANDOFF_VIEWS=$(BUILD)/mbist/views HANDOFF_CONFIGS=eco/mbist/flow
+	@mkdir -p $(HANDOFF_CHECKS)
+	@for level in $(LEVELS); do \
+		python3 flow/handoff/compare_release.py $$level $(HANDOFF_1_1)/$$level $(HANDOFF)/$$level \
+			$(HANDOFF_CORNERS) > $(HANDOFF_CHECKS)/release-1.1.$$level.txt \
+			|| { cat $(HANDOFF_CHECKS)/release-1.1.$$level.txt; exit 1; }; \
+		cat $(HANDOFF_CHECKS)/release-1.1.$$level.txt; \
+	done
 
 # the views against those of release 1.0, the frozen design's, built in the
 # tree
