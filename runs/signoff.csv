@@ -48,6 +48,31 @@ srr_pipe_mbist,setup_slack_ns,0.039947
 srr_pipe_mbist,synth_cells,24281
 srr_pipe_mbist,timed_endpoints,42688
 srr_pipe_mbist,wire_length_um,179764
+srr_pipe_recover,bench_bist_cycles,11528
+srr_pipe_recover,bench_cycles,3018
+srr_pipe_recover,bench_faults_escaped,0
+srr_pipe_recover,bench_latency_max_cycles,12
+srr_pipe_recover,bench_latency_min_cycles,12
+srr_pipe_recover,bench_merge_first_toggle_rate,0.064
+srr_pipe_recover,bench_merge_shared_taps,14.67
+srr_pipe_recover,bench_merge_toggle_rate,0.254
+srr_pipe_recover,bench_quads_per_cycle,1
+srr_pipe_recover,bench_trilinear_cycles_per_quad,2
+srr_pipe_recover,bench_updates_per_cycle,0.5
+srr_pipe_recover,bench_virus_end_ns,5068.5
+srr_pipe_recover,bench_virus_start_ns,2068.5
+srr_pipe_recover,cell_area_um2,4592.82
+srr_pipe_recover,core_area_um2,10638
+srr_pipe_recover,die_area_um2,11100.6
+srr_pipe_recover,excepted_endpoints,0
+srr_pipe_recover,exceptions,9
+srr_pipe_recover,hold_slack_ns,0.00794
+srr_pipe_recover,period_ns,1
+srr_pipe_recover,power_mw,21.8899
+srr_pipe_recover,setup_slack_ns,0.059967
+srr_pipe_recover,synth_cells,24281
+srr_pipe_recover,timed_endpoints,42688
+srr_pipe_recover,wire_length_um,179009
 umber_srr,bench_bist_cycles,2568
 umber_srr,bench_cycles,3018
 umber_srr,bench_latency_max_cycles,12
@@ -101,3 +126,30 @@ umber_srr_mbist,setup_slack_ns,0.07703
 umber_srr_mbist,synth_cells,8002
 umber_srr_mbist,timed_endpoints,28779
 umber_srr_mbist,wire_length_um,410797
+umber_srr_recover,bench_bist_cycles,11528
+umber_srr_recover,bench_cycles,3018
+umber_srr_recover,bench_faults_escaped,0
+umber_srr_recover,bench_latency_max_cycles,12
+umber_srr_recover,bench_latency_min_cycles,12
+umber_srr_recover,bench_merge_first_toggle_rate,0.064
+umber_srr_recover,bench_merge_shared_taps,14.67
+umber_srr_recover,bench_merge_toggle_rate,0.254
+umber_srr_recover,bench_quads_per_cycle,1
+umber_srr_recover,bench_trilinear_cycles_per_quad,2
+umber_srr_recover,bench_updates_per_cycle,0.5
+umber_srr_recover,bench_virus_end_ns,5068.5
+umber_srr_recover,bench_virus_start_ns,2068.5
+umber_srr_recover,cell_area_um2,2768.23
+umber_srr_recover,core_area_um2,82249.5
+umber_srr_recover,die_area_um2,84854.3
+umber_srr_recover,excepted_endpoints,922
+umber_srr_recover,exceptions,31
+umber_srr_recover,hold_slack_ns,0.005559
+umber_srr_recover,latency_spread_cycles,0
+umber_srr_recover,max_delays_ns,16
+umber_srr_recover,period_ns,1
+umber_srr_recover,power_mw,111.196
+umber_srr_recover,setup_slack_ns,0.06876
+umber_srr_recover,synth_cells,8002
+umber_srr_recover,timed_endpoints,28779
+umber_srr_recover,wire_length_um,408971

@@ -65,7 +65,12 @@ Electrical limits           25% of each limit left, or    50% of each limit left
 ==========================  ============================  ==============================
 
 The hold limit is the frozen flow's 10 ps margin and 2 ps for the wires that
-a removal reroutes. The setup limit is the release's target, release 1.0's
+a removal reroutes. At the top, a path from an input port keeps 38 ps more:
+the port budgets count from a reference register near the mean clock
+arrival, which the router picks 37.1 ps later at FF than sign-off does, so
+the router reads such paths that much too well. Without the allowance, the
+input paths into the pipes lost their hold buffers and sign-off read 5.6 ps
+of hold on them. The setup limit is the release's target, release 1.0's
 slack (+59.2 ps at the pipe, +63.0 ps at the top), plus the ECO's 5 ps setup
 margin. A change that leaves a path under the limit is taken back unless the
 path keeps all that it had. The flow's extraction reads the pipe's setup at
@@ -74,9 +79,12 @@ so the pipe's late-path repair aims at the target less that, plus the margin.
 
 The trials time a joined net on estimated wires, which come out short of the
 routed ones. With 10% of each electrical limit kept, one joined net of the
-pipe came out 6% over its slew limit once routed; with 25%, 100 pins of the
-top did, since the top's joined nets run longer. The guards above are set
-from those runs, and the mend after routing repairs what is left.
+pipe came out 6% over its slew limit once routed, and with 25% two pins. At
+the top, 100 pins came out over with 25% and again with 50%, so the guard
+alone does not hold them. The repair after routing at the slow corner mends
+what is left: at the top it added 540 buffers and resized 302 cells, since
+the router's repair also buffers long wires and block edges that no limit
+asks for.
 
 The buffers tried are the hold buffers of both flows and every repair buffer
 that the memory test change added. The frozen flow's design and setup

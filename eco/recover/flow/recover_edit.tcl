@@ -183,7 +183,7 @@ proc buffer_terms {name} {
 # for each check the worst slack through it with and without it, and what a
 # kept buffer would have broken.
 proc try_buffers {names checks} {
-    upvar #0 hold_limit hold_limit setup_limit setup_limit
+    upvar #0 setup_limit setup_limit
     set lines {}
     foreach name $names {
         lassign [buffer_terms $name] through others
@@ -191,6 +191,19 @@ proc try_buffers {names checks} {
         foreach check $checks {
             dict set before $check [list [recover_slack $through $check] [recover_slack $others $check]]
         }
+        # Hold from an input port counts from the port budget's reference
+        # register, which the router picks later than sign-off does at the
+        # top, so such paths keep the level's allowance on top of the limit.
+        set hold_limit $::hold_limit
+        if {"min" in $checks && $::port_hold_allowance > 0} {
+            set inst [[ord::get_db_block] findInst $name]
+            set path [lindex [find_timing_paths -path_delay min -through [recover_pin [$inst findITerm A]] \
+                -group_path_count 1] 0]
+            if {$path ne "" && [get_property [get_property $path startpoint] is_port]} {
+                set hold_limit [expr {$::hold_limit + $::port_hold_allowance}]
+            }
+        }
+
         # A buffer whose own delay is more than the hold slack through it
         # can spare stays without a trial, since undoing a trial times the
         # design anew.

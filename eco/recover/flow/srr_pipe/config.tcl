@@ -11,6 +11,7 @@ set clock_ports {tclk}
 # margin and the release's setup target plus the ECO's setup margin, and 2 ps
 # more for the wires that it reroutes.
 set hold_limit [expr {$hold_margin + 2.0}]
+set port_hold_allowance 0.0
 set setup_limit [expr {59.2 + $eco_setup_margin}]
 
 # share of each electrical limit that a trial must leave

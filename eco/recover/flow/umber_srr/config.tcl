@@ -11,12 +11,15 @@ set clock_ports {tclk pclk}
 # margin and the release's setup target plus the ECO's setup margin, and 2 ps
 # more for the wires that it reroutes.
 set hold_limit [expr {$hold_margin + 2.0}]
+
+# The top's port budgets count from a reference register that the router
+# picks 37.1 ps later at FF than sign-off does, so hold from an input port
+# keeps that much more.
+set port_hold_allowance 38.0
 set setup_limit [expr {63.0 + $eco_setup_margin}]
 set setup_repair_margin $setup_limit
 
 # share of each electrical limit that a trial must leave
-# The top's joined nets run longer than the pipe's: with 25%, 100 pins came
-# out over their slew limit once routed.
 set electrical_guard 0.5
 
 # the new engine's cells, and the buffer that takes their load off late nets
