@@ -35,7 +35,8 @@ Stage                       What it does
                             through them keeps the setup limit (``select.swap.tsv``). The
                             new cells are placed with every start cell held, the touched
                             nets are routed again, and the paths that the routed wires
-                            leave late are mended once more.
+                            leave late or over their limits are repaired and routed
+                            again, for up to the level's rounds (pipe 1, top 3).
 ``mend.tcl``                At the fast corner, with every mode, the routed database is
                             timed again. The late-path repairs of the slow corner can
                             take hold slack, so where hold is under the margin and under

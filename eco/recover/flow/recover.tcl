@@ -249,14 +249,17 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     -output_drc $build/reports/recover.drc.rpt
 set violations [drt::detailed_route_num_drvs]
 
-# mend the paths that the routed wires leave late, rerouting only what the
-# repair changes
-read_routed_parasitics $build/recover.route.spef
-set late [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set over [sta::max_slew_violation_count]
-set electrical [recover_electrical]
-puts [format "recover: worst setup slack %.2f ps on the routed wires, %d pins over their slew limit" $late $over]
-if {$late < $setup_repair_margin || [lindex $electrical 0] < 0 || [lindex $electrical 1] < 0} {
+# mend the paths that the routed wires leave late or over their limits,
+# rerouting only what the repair changes, for up to the level's rounds
+for {set round 1} {$round <= $mend_rounds} {incr round} {
+    read_routed_parasitics $build/recover.route.spef
+    set late [recover_worst max]
+    set electrical [recover_electrical]
+    puts [format "recover: round %d, worst setup slack %.2f ps on the routed wires, %d pins over their slew limit" \
+        $round $late [sta::max_slew_violation_count]]
+    if {$late >= $setup_repair_margin && [lindex $electrical 0] >= 0 && [lindex $electrical 1] >= 0} {
+        break
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -265,7 +268,9 @@ if {$late < $setup_repair_margin || [lindex $electrical 0] < 0 || [lindex $elect
         $inst setDoNotTouch 1
     }
     global_route -start_incremental
-    repair_design
+    if {[lindex $electrical 0] < 0 || [lindex $electrical 1] < 0} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $setup_repair_margin
     foreach inst [clock_network_cells $clock_ports] {
         $inst setDoNotTouch 0

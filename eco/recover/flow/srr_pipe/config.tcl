@@ -29,3 +29,8 @@ set setup_repair_margin [expr {59.2 - 9.7 + $eco_setup_margin}]
 
 # the frozen design's netlist, whose repair buffers other than hold stay
 set frozen_netlist build/srr_pipe/final.v
+
+# rounds of repair on the routed wires
+# One round left the pipe at +52.4 ps on the flow's extraction, +60.0 ps at
+# sign-off, over its target.
+set mend_rounds 1

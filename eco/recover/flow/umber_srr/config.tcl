@@ -28,3 +28,8 @@ set isolation_buffer BUFx2_ASAP7_75t_R
 
 # the frozen design's netlist, whose repair buffers other than hold stay
 set frozen_netlist build/umber_srr/final.v
+
+# rounds of repair on the routed wires
+# After one round the top's bist paths into the store memories came out at
+# +41.8 ps once routed, where the repair had reached +68.0 ps on estimates.
+set mend_rounds 3
