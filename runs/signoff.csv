@@ -139,17 +139,17 @@ umber_srr_recover,bench_trilinear_cycles_per_quad,2
 umber_srr_recover,bench_updates_per_cycle,0.5
 umber_srr_recover,bench_virus_end_ns,5068.5
 umber_srr_recover,bench_virus_start_ns,2068.5
-umber_srr_recover,cell_area_um2,2768.23
+umber_srr_recover,cell_area_um2,2890.83
 umber_srr_recover,core_area_um2,82249.5
 umber_srr_recover,die_area_um2,84854.3
 umber_srr_recover,excepted_endpoints,922
 umber_srr_recover,exceptions,31
-umber_srr_recover,hold_slack_ns,0.005559
+umber_srr_recover,hold_slack_ns,0.007402
 umber_srr_recover,latency_spread_cycles,0
 umber_srr_recover,max_delays_ns,16
 umber_srr_recover,period_ns,1
-umber_srr_recover,power_mw,111.196
-umber_srr_recover,setup_slack_ns,0.06876
+umber_srr_recover,power_mw,111.549
+umber_srr_recover,setup_slack_ns,0.075167
 umber_srr_recover,synth_cells,8002
 umber_srr_recover,timed_endpoints,28779
-umber_srr_recover,wire_length_um,408971
+umber_srr_recover,wire_length_um,409698
