@@ -58,7 +58,7 @@ Limits
 ==========================  ============================  ==============================
 Limit                       srr_pipe                      umber_srr
 ==========================  ============================  ==============================
-Hold, every mode at FF      12 ps                         12 ps
+Hold, every mode at FF      12 ps                         12 ps, 50 ps from input ports
 Setup, every mode at SS     64.2 ps                       68.0 ps
 Late-path repair at SS      54.5 ps                       68.0 ps
 Electrical limits           25% of each limit left, or    50% of each limit left, or
@@ -83,9 +83,11 @@ routed ones. With 10% of each electrical limit kept, one joined net of the
 pipe came out 6% over its slew limit once routed, and with 25% two pins. At
 the top, 100 pins came out over with 25% and again with 50%, so the guard
 alone does not hold them. The repair after routing at the slow corner mends
-what is left: at the top it added 540 buffers and resized 302 cells, since
-the router's repair also buffers long wires and block edges that no limit
-asks for.
+what is left: at the top its first round added 546 buffers and resized 307
+cells, since the router's repair also buffers long wires and block edges
+that no limit asks for. That round left the top's bist paths into the store
+memories at +41.8 ps once routed, where it had reached +68.0 ps on
+estimates, so the top gets up to three rounds.
 
 The buffers tried are the hold buffers of both flows and every repair buffer
 that the memory test change added. The frozen flow's design and setup

@@ -17,7 +17,8 @@ recover_level_views = $(foreach macro,$($(1)_MACROS),$(RECOVER_VIEWS)/$(macro).l
 recover_umber_srr_VIEWS := $(RECOVER_VIEWS)/fakeregfile_128x64.lib $(RECOVER_VIEWS)/srr_pipe.lef \
 	$(RECOVER_VIEWS)/srr_pipe.slow.lib $(RECOVER_VIEWS)/srr_pipe.typical.lib $(RECOVER_VIEWS)/srr_pipe.fast.lib \
 	$(RECOVER_VIEWS)/srr_pipe.clock_cells.txt
-RECOVER_FLOW := $(FLOW_COMMON) flow/common/clock_cells.tcl eco/recover/flow/modes.tcl eco/recover/flow/recover_edit.tcl
+RECOVER_FLOW := $(FLOW_COMMON) flow/common/clock_cells.tcl eco/recover/flow/modes.tcl eco/recover/flow/recover_edit.tcl \
+	tools/recover_hooks.tcl
 recover_inputs = $(MBIST)/$(1)/final.def $(MBIST)/$(1)/final.v $(BUILD)/$(1)/final.v \
 	$(foreach mode,func shift bist,constraints/$(1).$(mode).sdc) $(call recover_level_views,$(1)) $(RECOVER_FLOW) \
 	flow/$(1)/config.tcl eco/mbist/flow/$(1)/config.tcl eco/recover/flow/$(1)/config.tcl

@@ -37,7 +37,7 @@ if {$worst < $margin - 0.1} {
         $inst setDoNotTouch 1
     }
     global_route -start_incremental
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}[tool_hold_missed_only_options]
     foreach inst [clock_network_cells $clock_ports] {
         $inst setDoNotTouch 0
     }

@@ -64,7 +64,7 @@ for {set round 1} {$round <= 8} {incr round} {
         set before [get_property $driver slack_max]
         set engine_before [worst_max $engine]
         set electrical [recover_electrical]
-        begin_trial
+        tool_trial_begin
         insert_buffer -buffer_cell $isolation_buffer -load_pins $engine \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name recover_isolation -net_name recover_isolated
@@ -74,10 +74,10 @@ for {set round 1} {$round <= 8} {incr round} {
         if {$after > $before && $engine_after >= min($engine_before, $setup_limit)
                 && [recover_electrical_kept $electrical [recover_electrical]]} {
             set verdict isolated
-            end_trial -keep
+            tool_trial_keep
             incr count
         } else {
-            end_trial -undo
+            tool_trial_undo
         }
         lappend lines [list $name [get_full_name $driver] $verdict $round [llength $engine] $before $after \
             $engine_before $engine_after {*}[lmap pin $engine {get_full_name $pin}]]
@@ -99,7 +99,7 @@ foreach inst [clock_network_cells $clock_ports] {
         lappend held $inst
     }
 }
-repair_timing -setup -setup_margin $setup_repair_margin -sequence {size vt_swap}
+repair_timing -setup -setup_margin $setup_repair_margin {*}[tool_setup_size_vt_options]
 foreach inst $held {
     $inst setDoNotTouch 0
 }
@@ -141,15 +141,15 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
     }
     set electrical [recover_electrical]
     set old [[$inst getMaster] getName]
-    begin_trial
+    tool_trial_begin
     $inst swapMaster $master
     set after [cell_slack $inst]
     if {$after >= $setup_limit && [recover_electrical_kept $electrical [recover_electrical]]} {
-        end_trial -keep
+        tool_trial_keep
         incr swapped
         lappend lines [list $name $old swapped $before $after]
     } else {
-        end_trial -undo
+        tool_trial_undo
         lappend lines [list $name $old kept $before $after]
     }
 }

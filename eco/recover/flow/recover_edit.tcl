@@ -1,5 +1,8 @@
 # Database edits of the recovery
 
+# the router's trials and repair options
+source tools/recover_hooks.tcl
+
 # the timer's pin of a database pin or port
 proc recover_pin {term} {
     if {[string match *dbBTerm* $term]} {
@@ -223,10 +226,10 @@ proc try_buffers {names checks} {
             }
         }
         set electrical [recover_electrical]
-        begin_trial
+        tool_trial_begin
         set joined [recover_unbuffer $name]
         if {$joined eq "NULL"} {
-            end_trial -undo
+            tool_trial_undo
             lappend lines [list $name [recover_kind $name] kept ports]
             continue
         }
@@ -249,10 +252,10 @@ proc try_buffers {names checks} {
             lappend reasons limits
         }
         if {$verdict eq "removed"} {
-            end_trial -keep
+            tool_trial_keep
             lappend ::recover_joined [$joined getName]
         } else {
-            end_trial -undo
+            tool_trial_undo
         }
         lappend lines [list $name [recover_kind $name] $verdict trial {*}$worst [join $reasons ,]]
     }
