@@ -23,6 +23,32 @@ engineering change on it, and its netlists, DEF, GDS and every hand-off view
 are equal, file for file, to those of release 1.1's closing run (run
 umber_srr-17). If you already hold the views of release 1.1, keep them.
 
+Release 1.2 is a power and margin recovery on release 1.1's layouts (run
+umber_srr-19, commit ca8d264). Its function, outline, pins, supplies and
+clock trees are release 1.1's.
+
+What release 1.2 changes for the 48 copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Views to take again: the GDS, both netlists (``umber_srr.v`` and
+  ``umber_srr.pg.v``), the parasitics and the Liberty views at all three
+  corners. The constraints are rewritten by the same scripts from the same
+  files. The LEF abstracts are unchanged: ``make handoff`` compares them
+  with release 1.1's and requires the outline and every pin to be equal,
+  so a floorplan built on release 1.0 or 1.1 stands.
+* Power: 111.55 mW over the virus window at the typical corner, against
+  112.44 mW in release 1.1 and 111.65 mW in release 1.0. That is 0.89 mW
+  less a copy than release 1.1, or 42.7 mW over the 48 copies, and 0.10 mW
+  (4.8 mW over 48) less than release 1.0.
+* Timing at the ports: the quad outputs leave later than in release 1.1
+  (up to 66 ps more clock-to-output at the slow corner, 36 ps at the typical
+  one), since the hold buffers at the output ports came out and their
+  drivers went to regular Vt, and the hold requirement of the quad inputs
+  fell by up to 37 ps. Both stay within the port budgets of the design
+  plan, section Budgets, as sign-off of the top checks; time the chip with
+  the new Liberty views.
+* Test time, test results, STATUS and the pins are release 1.1's.
+
 
 Outline and pins
 ----------------
@@ -350,8 +376,8 @@ Power
    ======  ===============  =========================================================  ================
    Mode    Workload         Power                                                      Source
    ======  ===============  =========================================================  ================
-   func    Virus run        112.4 mW, of which 22.0 mW in each pipe, 16.5 mW in the    run umber_srr-16
-                            store memories and 7.9 mW in the top's own cells
+   func    Virus run        111.5 mW, of which 21.9 mW in each pipe, 16.5 mW in the    run umber_srr-19
+                            store memories and 7.5 mW in the top's own cells
    func    Typical load     Not measured
    shift   Not measured
    bist    Not measured
@@ -381,10 +407,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from a clean checkout into
-``build/mbist/handoff/LEVEL/``, with a generated ``MANIFEST.txt`` that lists
-each file with its generator, corner and mode. These are the views of the
-memory test change, which ship. The same target builds release 1.0's views
-in ``build/handoff/LEVEL/``, compares the two, and checks both sets against
+``build/recover/handoff/LEVEL/``, with a generated ``MANIFEST.txt`` that
+lists each file with its generator, corner and mode. These are the views of
+release 1.2, which ship. The same target builds release 1.1's views in
+``build/mbist/handoff/LEVEL/`` and release 1.0's in ``build/handoff/LEVEL/``,
+compares the shipped views with both, and checks both earlier sets against
 the checksums of the released views in ``runs/release-handoff.sha256``. Place ``umber_srr`` with its own
 views; the pipe's views are those that the top was timed with.
 

@@ -41,3 +41,9 @@ srr_pipe,18-release-1.1.1-proofs,signoff,0.0592,0.0,0.0102,0,0,4572.3,d467847
 umber_srr,18-release-1.1.1-proofs,signoff,0.0630,0.0,0.0124,0,0,2866.5,d467847
 srr_pipe_mbist,18-release-1.1.1-proofs,signoff,0.0399,0.0,0.0098,0,0,4651.4,d467847
 umber_srr_mbist,18-release-1.1.1-proofs,signoff,0.0770,0.0,0.0124,0,0,3132.6,d467847
+srr_pipe,19-release-1.2-recovery,signoff,0.0592,0.0,0.0102,0,0,4572.3,ca8d264
+umber_srr,19-release-1.2-recovery,signoff,0.0630,0.0,0.0124,0,0,2866.5,ca8d264
+srr_pipe_mbist,19-release-1.2-recovery,signoff,0.0399,0.0,0.0098,0,0,4651.4,ca8d264
+umber_srr_mbist,19-release-1.2-recovery,signoff,0.0770,0.0,0.0124,0,0,3132.6,ca8d264
+srr_pipe_recover,19-release-1.2-recovery,signoff,0.0600,0.0,0.0079,0,0,4592.8,ca8d264
+umber_srr_recover,19-release-1.2-recovery,signoff,0.0752,0.0,0.0074,0,0,2890.8,ca8d264

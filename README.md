@@ -11,7 +11,7 @@ that the MMU writes and that fills the pipe caches, the slot registers, the APB
 registers and the memory BIST controller. The pipe `srr_pipe` is hardened and
 placed four times under the top `umber_srr`.
 
-![Routed umber_srr: four srr_pipe partitions stacked north to south, the store and top logic column on the west](runs/umber_srr.png)
+![Routed umber_srr of release 1.2: four srr_pipe partitions stacked north to south, the store and top logic column on the west](runs/umber_srr-recover.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -21,91 +21,90 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Release 1.1.1 is commit d467847 and is signed off. It changes no cell, wire or
-view of release 1.1. It puts release 1.1 into the form of an engineering
-change: `rtl/`, the benches, the constraints and the flow are release 1.0's
-frozen design again, which make builds from the checkout, and the memory test
-change of release 1.1 is the ECO `mbist` in [eco/mbist/](eco/mbist/README.rst),
-with its RTL and test patches, its stage scripts and its own sign-off
-configurations. From a clean checkout of d467847 into an empty `build/`, one
-`make signoff` gave SIGNOFF PASS with the release bars on all four
-configurations, `srr_pipe` and `umber_srr` (release 1.0) and
-`srr_pipe_mbist` and `umber_srr_mbist` (the change, with `frozen`, `equiv`,
-`rtl` and its goals passing), and every own check passed; the netlists, DEF
-and GDS of both designs equalled those of releases 1.0 and 1.1 file for file,
-and `make handoff` found every view equal to 1.1's
-([runs/umber_srr-18-release-1.1.1-proofs.rst](runs/umber_srr-18-release-1.1.1-proofs.rst),
-after the first closing run at 7f29fe2 in
-[runs/umber_srr-17-release-1.1.1.rst](runs/umber_srr-17-release-1.1.1.rst)).
-All seven mutants that survive the change's draw are proved equal to the
-original design by `make mbist-mutant-proofs`, and `signoff/pending` is
-empty. The commits after d467847 add one bad input to the mutant proofs'
-own check (b9c2178) and a longer limit for the last step of one proof
-(run in CI), and change records and documents only. `.ci/run` on a clean
-clone of bea5375, whose scripts and sources are the landing commit's, with
-an empty HOME passed 14 of 14 steps in 763 s (13 minutes), the mutant proofs
-four at a time beside the top's function checks.
+Release 1.2 is commit ca8d264 and is signed off. It is the ECO `recover`
+in [eco/recover/](eco/recover/README.rst), on release 1.1's routed
+databases: it takes out the repair buffers that sign-off does not need,
+hangs the memory test engine's loads on late functional nets of the pipe
+on buffers, and moves low-Vt cells to regular Vt where setup has slack to
+spare. The function, outline, pins and clock trees are release 1.1's. From
+a clean checkout of ca8d264 into an empty `build/`, one `make signoff` (38
+of 38 steps, 2 hours 20 minutes) gave SIGNOFF PASS with the release bars on all six configurations: `srr_pipe`
+and `umber_srr` (release 1.0), `srr_pipe_mbist` and `umber_srr_mbist`
+(release 1.1), and `srr_pipe_recover` and `umber_srr_recover` (release
+1.2, with `frozen`, `equiv`, `rtl` and the goals of both changes passing).
+Every own check passed, releases 1.0 and 1.1 built equal to their releases
+file for file, and `make handoff` built the recovered views, found their
+abstracts equal to 1.1's and the views of 1.0 and 1.1 equal to the
+released ones
+([runs/umber_srr-19-release-1.2-recovery.rst](runs/umber_srr-19-release-1.2-recovery.rst)).
+`signoff/pending` is empty. The commits after ca8d264 move the router's
+trial commands and repair options of the recovery into `tools/` (the
+pipe's recovery rebuilt with them gave the same final DEF by checksum; the
+top was not rebuilt) and add records and documents. `.ci/run` on a clean clone of ca8d264 with an
+empty HOME passed 15 of 15 steps in 1,284 s beside the closing run
+(a clean clone of 59f30c1, whose CI steps are the same, passed alone in
+849 s, 14 minutes).
 
-The layouts are those of release 1.1, so the table's figures are the same
-as in its closing run. Every figure of the 1.1.1 column comes from run
-umber_srr-18 (commit d467847), which gave the same figures as run 17. The
-1.0 column comes from run umber_srr-14 of commit 263b797, whose layouts the frozen build equals; runs 17 and 18 signed the
-frozen design off again with the same sign-off figures, and did not repeat
-its flat checks.
+Every figure of the 1.2 column comes from run umber_srr-19 (commit
+ca8d264). The 1.1 column comes from run umber_srr-18 (commit d467847,
+release 1.1.1, whose layouts equal 1.1's), and the 1.0 column from run
+umber_srr-14 (commit 263b797), whose sign-off figures runs 17 to 19
+repeated.
 
-| target | limit | 1.1.1 measured (equal to 1.1) | 1.0 | source |
-|---|---|---|---|---|
-| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | pipe +39.9 ps; top +77.0 ps (bist); flat +40.0 ps | +59.2; +63.0; +59.2 ps | sign-off runs, `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +9.8 ps; top +12.4 ps; flat +11.3 ps (FF) | +10.2; +12.4; +11.6 ps | sign-off runs, `make flat-timing` |
-| latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | the same | bench `+test=virus` |
-| throughput, bilinear | 1 quad a cycle a pipe | 1.000 | the same | bench `+test=virus` |
-| trilinear | 2 cycles a quad | 2.000 | the same | bench `+test=trilinear` |
-| pipe size | about 24,000 cells | 24,281 cells at synthesis | 24,152 | pipe sign-off |
-| top size, own logic | about 16,000 cells | 8,002 cells at synthesis (the plan's function needs no more) | 7,360 | top sign-off |
-| die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (frozen outlines) | the same | sign-off goals, `frozen` |
-| partition utilization | 53% (+- 1.5) | 54.29% routed (cells and memories over the core) | 53.54% | `make check-utilization-srr_pipe` |
-| channels between partitions | 12 um at most | 11.77 to 11.88 um (outlines and places kept) | 11.77 to 11.88 um | `make check-channels` |
-| SLVT share | 35% of cells at most | 0% (R and L flavours only) | 0% | `make check-vt-share-*` |
-| scan chains | 300 flops at most | pipe 32 chains of 191 to 206 flops; top 144 chains of 31 to 206 | pipe 191 to 204 | `make netlist-scan-umber_srr` |
-| skew across the hierarchy | 100 ps | 64.0 ps at SS, 43.7 ps at FF | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
-| clock-path transition | 100 ps in every mode | flat top 83.0 ps at SS, 61.6 ps at FF; pipe 75.8 ps at SS | flat top 78.5 ps and 60.1 ps; pipe 75.8 ps | `make clock-slew` |
-| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square of the flat die and of the pipe; the change added none | 8 | `make check-clock-density-*` |
-| static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.34%, top 1.12% at virus power; 1.59% from bump to pipe cell at 1.25 times (estimate) | 0.36%, 1.12%; see below | sign-off `ir`, `scripts/bump_current.py` |
-| memory BIST on all 20 SRAMs | passes in netlist simulation; no injected fault escapes; `mbist_done` 11,520 to 11,660 cycles after reset | passes in 11,528 cycles; 0 of 34 injected faults escape in RTL (two inverting coupling faults among them); the netlist check fails, as it must, on a neighbouring-word fault and two in-word faults | 2,568 cycles; 18 of 34 escape | `make netlist-bist-umber_srr`, bench `+test=bist`, goals `bench_faults_escaped`, `bench_bist_cycles` |
-| a pipe engine alone | 5,120 cycles of March C- and backgrounds (plus 3 of start and result) | 5,123 cycles from `mbist_start` to `mbist_done` on RTL and on the final netlist; clean, inverting and neighbouring-word faults judged | 776 cycles; misses the neighbouring-word fault | `make mbist-pipe-bist-rtl`, `make netlist-bist-srr_pipe` |
-| full scan | every chain shifts | 32 pipe and 144 top chains shift in netlist simulation | the same | `make netlist-scan-umber_srr` |
-| four-state reset | no control output unknown after reset | passes at both levels | the same | `make netlist-reset-*` |
-| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
-| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | the same | sign-off `coverage` |
-| DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | the same | sign-off `drc`, `lvs` |
-| layouts and views against the releases | equal | 16 netlists, DEF and GDS and 72 hand-off files equal to those of 263b797 and 0b2da28 | (the frozen build is 1.0's) | `make release-checksums`, `make handoff` |
-| the change kept the 1.0 layout | ports, pins, pin order, outline and placement kept | pass at both levels: pipe 1,539 cells added, 888 removed, 0 resized or moved, 3,459 nets rerouted; top 4,005 added, 1,526 removed, 0 resized or moved, 8,224 nets rerouted | (1.0 is the start) | sign-off `frozen` |
+| target | limit | 1.2 measured | 1.1 | 1.0 | source |
+|---|---|---|---|---|---|
+| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0; the recovery's goals: pipe +59.2, top +63.0, flat +59.2 ps | pipe +60.0 ps; top +75.2 ps; flat +60.0 ps | +39.9; +77.0; +40.0 ps | +59.2; +63.0; +59.2 ps | sign-off runs, `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +7.9 ps; top +7.4 ps; flat +7.4 ps (FF) | +9.8; +12.4; +11.3 ps | +10.2; +12.4; +11.6 ps | sign-off runs, `make flat-timing` |
+| power over the virus window, typical corner | the recovery's goals: pipe 21.89 mW, block 111.65 mW at most | pipe 21.89 mW, block 111.55 mW | 22.00; 112.44 mW | 21.89; 111.65 mW | sign-off `power` |
+| cell area | the recovery's goals: pipe 4,651.4 um2, top 3,132.6 um2 at most | 4,592.8 and 2,890.8 um2 | 4,651.4 and 3,132.6 um2 | 4,572.3 and 2,866.5 um2 | sign-off `placement` |
+| leakage at the typical corner | (recovered where setup allows) | pipe 0.5228 mW, top 0.5216 mW (standard cells 7.2 and 6.0 uW) | 0.5243, 0.5258 mW (8.7 and 10.2 uW) | 0.5234, 0.5228 mW | sign-off `power` |
+| latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | the same | the same | bench `+test=virus` |
+| throughput, bilinear | 1 quad a cycle a pipe | 1.000 | the same | the same | bench `+test=virus` |
+| trilinear | 2 cycles a quad | 2.000 | the same | the same | bench `+test=trilinear` |
+| pipe size | about 24,000 cells | 24,281 cells at synthesis (the change's netlist) | the same | 24,152 | pipe sign-off |
+| top size, own logic | about 16,000 cells | 8,002 cells at synthesis (the plan's function needs no more) | the same | 7,360 | top sign-off |
+| die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (frozen outlines) | the same | the same | sign-off goals, `frozen` |
+| partition utilization | 53% (+- 1.5) | 53.74% routed (cells and memories over the core) | 54.29% | 53.54% | `make check-utilization-srr_pipe` |
+| channels between partitions | 12 um at most | 11.77 to 11.88 um (outlines and places kept) | the same | the same | `make check-channels` |
+| SLVT share | 35% of cells at most | 0% (R and L flavours only) | 0% | 0% | `make check-vt-share-*` |
+| scan chains | 300 flops at most | pipe 32 chains of 191 to 206 flops; top 144 chains of 31 to 206 | the same | pipe 191 to 204 | `make netlist-scan-umber_srr` |
+| skew across the hierarchy | 100 ps | 64.5 ps at SS, 44.1 ps at FF | 64.0 ps at SS, 43.7 ps at FF | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
+| clock-path transition | 100 ps in every mode | flat top 82.1 ps at SS, 60.8 ps at FF; pipe 75.8 ps at SS, 49.8 ps at FF | flat top 83.0 ps at SS, 61.6 ps at FF; pipe 75.8 ps at SS | flat top 78.5 ps and 60.1 ps; pipe 75.8 ps | `make clock-slew` |
+| clock buffers or inverters per 10 um square | 8 at most | 8 in the fullest square of the flat die and of the pipe | 8 | 8 | `make check-clock-density-*` |
+| static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.39%, top 1.15% at virus power | 0.34%, 1.12% | 0.36%, 1.12% | sign-off `ir`, IR maps |
+| memory BIST on all 20 SRAMs | passes in netlist simulation; no injected fault escapes; `mbist_done` 11,520 to 11,660 cycles after reset | passes in 11,528 cycles on the recovered netlists; 0 of 34 injected faults escape in RTL | the same | 2,568 cycles; 18 of 34 escape | `make netlist-bist-umber_srr`, bench `+test=bist`, goals |
+| a pipe engine alone | 5,120 cycles of March C- and backgrounds (plus 3 of start and result) | 5,123 cycles on the recovered pipe's netlist | the same | 776 cycles | `make netlist-bist-srr_pipe` |
+| full scan, four-state reset | every chain shifts; no control output unknown after reset | pass on the recovered netlists at both levels | the same | the same | `make netlist-scan-*`, `make netlist-reset-*` |
+| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | the same | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
+| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | the same | the same | sign-off `coverage` |
+| DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | the same | the same | sign-off `drc`, `lvs` |
+| the recovery kept the 1.1 layout | ports, pins, pin order, outline, placement, clock tree and logic kept | pass at both levels: pipe 781 cells removed, 10 added, 1,514 resized (1,489 of them to another Vt), 21 moved, 2,307 nets rerouted; top 3,247 removed, 550 added, 2,355 resized (2,150 to another Vt), 40 moved, 7,219 nets rerouted | (ports to placement kept from 1.0) | (1.0 is the start) | sign-off `frozen` |
+| layouts and views against the releases | equal | netlists, DEF and GDS of releases 1.0 and 1.1, and their 72 hand-off files, equal to the released ones | | | `make release-checksums`, `make handoff` |
 
-Power (pipe 22.0 mW, whole block 112.4 mW over the steady virus window),
-IR drop and the timing of paths into and out of the memories rest on the
-memories' abstract, typical-only views and are estimates. The 1.0 record
-gave the drop from bump to pipe cell as 1.97%; it added the top's drop at
-1.25 times the power to the pipe's at the virus power and then scaled the
-sum by 1.25 again. Counted once, 1.0's own figures give 1.67%, and 1.1's
-give 1.59%.
+Power, IR drop and the timing of paths into and out of the memories rest on
+the memories' abstract, typical-only views and are estimates. The IR maps
+of the recovered layouts, `runs/srr_pipe-ir-recover.png` and
+`runs/umber_srr-ir-recover.png`, stand beside release 1.1's
+(`runs/*-ir.png`) on one scale a level.
 
-Closed in release 1.1.1: release 1.0's design frozen in the tree and built
-from it, equal to 263b797's build file for file; the memory test change as
-the ECO `mbist` with its patches, stage scripts and four-configuration
-sign-off; the inverting coupling faults in both memory models and the `bist`
-run; the count of escaped faults and the BIST time as the change's goals; a
-pipe engine timed alone; formal proofs for all seven of the change's
-surviving mutants; and the breakdown of the top change's
-repair buffers.
-Closed in release 1.1: the new BIST algorithm in the specification and the
-review rows, both engines' RTL, the change on the 1.0 layouts with the
-sign-off `frozen` section, and the hand-off views with their comparison to
-1.0's. Closed in release 1.0: the specification and its reviews, the
-protocol models, the RTL and its testbench, constraints by mode, both levels
-routed to GDS and signed off, the hand-off views with their checks,
-equivalence, the netlist checks, flat timing, skew and clock-path transition
-across the hierarchy, clock cells per square on the flat die, and IR drop on
-the windowed virus load. Known limitations are listed under Release 1.1.1.
+Closed in release 1.2: the readings of the causes (`make
+recover-causes`), the recovery as the ECO `recover` with its stage
+scripts, its buffer record by kind, origin and endpoint class, its own
+sign-off configurations with the `frozen` section and the recovery's
+goals, and the recovered hand-off views. Closed in release 1.1.1:
+release 1.0's design frozen in the tree and built from it; the memory test
+change as the ECO `mbist`; the inverting coupling faults in the memory
+models; the change's goals; a pipe engine timed alone; formal proofs for
+all seven surviving mutants; and the breakdown of the top change's repair
+buffers. Closed in release 1.1: the new BIST algorithm, both engines' RTL,
+the change on the 1.0 layouts and the hand-off views with their comparison
+to 1.0's. Closed in release 1.0: the specification and its reviews, the
+protocol models, the RTL and its testbench, constraints by mode, both
+levels routed to GDS and signed off, the hand-off views with their checks,
+equivalence, the netlist checks, flat timing, skew and clock-path
+transition across the hierarchy, clock cells per square on the flat die,
+and IR drop on the windowed virus load. Known limitations are listed under
+Release 1.2.
 
 ## Using the repository
 
@@ -115,7 +114,7 @@ that each one runs. `make` with no target places the pipe.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that `.ci/run` calls: lock, design, bench, coverage and mutants of both designs at both levels (the change's patched copy made first), the pipe engine's own BIST check, the change's mutant proofs and their bad inputs, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
+| `make ci` | the landing checks that `.ci/run` calls: lock, the lock of the recovery's configurations, design, bench, coverage and mutants of both designs at both levels (the change's patched copy made first), the pipe engine's own BIST check, the change's mutant proofs and their bad inputs, the pipe through placement with its checks, the own checks on bad inputs, equivalence, early sign-off of both levels |
 | `make place-srr_pipe` | the frozen pipe through placement from its RTL |
 | `make gds-srr_pipe`, `make gds-umber_srr` | a level of release 1.0's frozen design to GDS, in `build/LEVEL/` |
 | `make mbist-sources` | the change's patched copy of the RTL, benches and models, in `build/mbist/src/` |
@@ -124,20 +123,101 @@ that each one runs. `make` with no target places the pipe.
 | `make release-checksums` | both designs' netlists, DEF and GDS against those of releases 1.0 and 1.1 |
 | `make mbist-pipe-bist-rtl` | a pipe engine alone, timed on the patched RTL |
 | `make mbist-repair-buffers` | the top change's repair buffers by endpoint class |
-| `make signoff` | both designs rebuilt to GDS, a whole sign-off run with the release bars of each of the four configurations, and every own check on the changed layouts: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures |
-| `make handoff` | the hand-off views of the change in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, their comparison, and both against the released views' checksums |
+| `make recover-layouts` | both levels of the recovery to GDS, in `build/recover/LEVEL/`, from the change's final databases |
+| `make recover-checks`, `make recover-buffers`, `make recover-frozen` | the recovery's timing at SS and FF in every mode, its buffers removed and kept by kind, origin and class, and its `frozen` sections |
+| `make recover-causes` | the readings behind the recovery, from the layouts and sign-off runs of releases 1.0 and 1.1 |
+| `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt to GDS, a whole sign-off run with the release bars of each of the six configurations, and every own check on the layouts of both changes: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures, then the readings of the causes |
+| `make handoff` | the hand-off views of the recovery in `build/recover/handoff/LEVEL/`, of release 1.1 in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, the recovery's against both, and 1.0's and 1.1's against the released views' checksums |
 | `make bist-miss` | release 1.0's known memory test miss, shown on the frozen design |
 | `make model` | the protocol models (needs the `rumur` package), outside CI |
-| `signoff run signoff/srr_pipe.toml` | the whole sign-off of one configuration: `srr_pipe` and `umber_srr` for release 1.0, `srr_pipe_mbist` and `umber_srr_mbist` for the change |
+| `signoff run signoff/srr_pipe.toml` | the whole sign-off of one configuration: `srr_pipe` and `umber_srr` for release 1.0, `srr_pipe_mbist` and `umber_srr_mbist` for the memory test change, `srr_pipe_recover` and `umber_srr_recover` for the recovery |
 
-To run an own check on the change's layouts, add the change's folders:
-`make flat-timing $(make -s print-mbist-checked) FLAT_TOP=... FLAT_PIPE=...`, as
-`scripts/signoff.sh` does.
+To run an own check on a change's layouts, add its folders:
+`make flat-timing $(make -s print-recover-checked) FLAT_TOP=... FLAT_PIPE=...`
+(or `print-mbist-checked`), as `scripts/signoff.sh` does.
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes. Run records and the table of runs are in
-[runs/](runs/), and the IR maps before and after the closure in
-`runs/*-ir-before.png` and `runs/*-ir.png`.
+[runs/](runs/), the IR maps before and after the closure in
+`runs/*-ir-before.png` and `runs/*-ir.png`, and those of the recovery in
+`runs/*-ir-recover.png`.
+
+## Release 1.2
+
+Release 1.2 is commit ca8d264, signed off by the closing run of
+[runs/umber_srr-19-release-1.2-recovery.rst](runs/umber_srr-19-release-1.2-recovery.rst):
+`make signoff` from a clean checkout into an empty `build/`, then `make
+handoff handoff-cases`.
+
+The causes, read by `make recover-causes` from the layouts and sign-off
+runs of releases 1.0 and 1.1:
+
+- The top's hold padding: none of the 1,325 endpoints off the change was
+  under the change stage's 5 ps margin or the frozen flow's 10 ps, in any
+  mode, at release 1.0's sign-off, in the stage before its hold repair, or
+  at release 1.1's sign-off. The repair padded ends that met hold narrowly,
+  above any margin, and the output ports looked narrow to the router
+  because it counts their budgets from a reference register 37.1 ps later
+  at FF than sign-off does.
+- The pipe's setup loss: the change hung new engine pins directly on two
+  bank read registers at the start of the worst paths, whose loads rose
+  from 2.7 to 6.1 and 4.6 fF. All ten endpoints of 1.1 under +59.2 ps had
+  an engine load on the path.
+
+What 1.2 changed, at each level, on the change's routed, filled database
+(`make recover-layouts`, the pipe first and the top on the recovered
+pipe's views):
+
+- Repair buffers out where every path through them keeps hold at FF (the
+  frozen flow's 10 ps and 2 ps for the rerouted wire, 38 ps more from the
+  top's input ports), setup at SS (the target plus 5 ps) and the
+  electrical limits, in every mode: 781 of the pipe's 2,411 and 3,247 of
+  the top's 5,974 tried, among them all 1,206 hold buffers that the change
+  put at the top's output ports (`make recover-buffers` gives them by kind,
+  origin and endpoint class).
+- At the pipe, the engine's loads on nine late functional nets on a buffer
+  beside the driver, and the late paths left repaired by size and Vt:
+  setup at SS went from +39.9 to +60.0 ps.
+- Low-Vt cells off the clock networks to regular Vt where every path
+  through them keeps the setup limit: 1,476 of the pipe's 3,517 and 2,168
+  of the top's 2,657.
+- Repairs on the routed wires at SS and a hold mend at FF, which added 10
+  cells at the pipe and 550 at the top.
+- The hand-off views: netlists, parasitics, Liberty and constraints are
+  new, the GDS too; the abstracts equal 1.1's. The timing views' largest
+  moves are the quad outputs' transitions and clock-to-output (up to
+  +132 ps of transition at the pipe's slow view, +66 ps of delay at the
+  top's), where hold buffers at the output ports came out and drivers went
+  to regular Vt.
+
+Known limitations:
+
+- Hold at sign-off is lower than in 1.1 and under the frozen flow's 10 ps
+  on some paths. The pipe's +7.9 ps is a quad input path (`qin_data[191]`)
+  whose hold buffers stayed and which the flow's timer reads at 8.9 ps in
+  both releases; sign-off reads it lower than before, which points to the
+  port budget's reference register, not checked further. The top's
+  +7.4 ps is an engine scan path that the hold mend brought to 10 ps on the
+  flow's extraction.
+- The flow's extraction reads the pipe's setup 9.7 to 10 ps worse than
+  sign-off, and the pipe's late-path repair relies on that offset: sign-off
+  reads +60.0 ps, 0.8 ps over the goal.
+- The pipe's power is 21.8899 mW against the goal of 21.89 mW, a margin
+  of 0.1 uW. Leakage at the typical corner is a small part of power
+  (standard cells 7.2 uW of the pipe's 0.52 mW, the rest the memories), so
+  the Vt swaps save little there; at the slow corner the pipe's view leaks
+  10 uW less.
+- Release 1.0's design and setup buffers were not tried; they carry its
+  signed-off paths.
+- The memories have abstract, typical-only views, so power, IR drop, the
+  Liberty views and the timing of memory paths are estimates.
+- The kit has one set of extraction rules, so SS and FF share their
+  parasitics and one parasitics file serves every corner of the views.
+- The mutant proofs of the change start both designs at zero, and the top
+  mutants proved at the pipe rest on the top keeping the pipe's input
+  rules.
+- The top's own logic is 8,002 cells against the requirements' estimate
+  of 16,000; nothing was added to reach a size.
 
 ## Release 1.1.1
 
@@ -203,14 +283,14 @@ Known limitations:
   starts.
 - About 1,300 of the top change's hold buffers pad paths that the change
   did not make (most between pipe outputs and output ports); no recovery
-  run has taken them out.
+  run has taken them out. Release 1.2 takes them out.
 - The memories have abstract, typical-only views, so power, IR drop, the
   Liberty views and the timing of memory paths are estimates.
 - The kit has one set of extraction rules, so SS and FF share their
   parasitics and one parasitics file serves every corner of the views.
 - The figures of the layouts are release 1.1's: pipe setup slack +39.9 ps
   (1.0: +59.2 ps), and 4,005 cells added by the top's change for the
-  engine's 1,396.
+  engine's 1,396. Release 1.2 gives the pipe +60.0 ps.
 - The top's own logic is 8,002 cells against the requirements' estimate
   of 16,000; nothing was added to reach a size.
 
