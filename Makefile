@@ -392,3 +392,4 @@ include flow/handoff/handoff.mk
 include eco/mbist/mbist.mk
 include eco/recover/recover.mk
 include eco/recover/causes/causes.mk
+include grade/1g2/readings/readings.mk

@@ -126,6 +126,7 @@ that each one runs. `make` with no target places the pipe.
 | `make recover-layouts` | both levels of the recovery to GDS, in `build/recover/LEVEL/`, from the change's final databases |
 | `make recover-checks`, `make recover-buffers`, `make recover-frozen` | the recovery's timing at SS and FF in every mode, its buffers removed and kept by kind, origin and class, and its `frozen` sections |
 | `make recover-causes` | the readings behind the recovery, from the layouts and sign-off runs of releases 1.0 and 1.1 |
+| `make grade-readings` | the readings for the 1.2 GHz grade, from release 1.2's layouts and sign-off runs: its paths with a tclk of 833 ps on sign-off's extraction, and the router's timer against sign-off by endpoint class, in `build/1g2/readings/` |
 | `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt to GDS, a whole sign-off run with the release bars of each of the six configurations, and every own check on the layouts of both changes: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures, then the readings of the causes |
 | `make handoff` | the hand-off views of the recovery in `build/recover/handoff/LEVEL/`, of release 1.1 in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, the recovery's against both, and 1.0's and 1.1's against the released views' checksums |
 | `make bist-miss` | release 1.0's known memory test miss, shown on the frozen design |
