@@ -34,7 +34,11 @@ foreach {corner tag} $corner_libraries {
 }
 
 # keep the cells that synthesis bars out of repair
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set base_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+if {[info exists dont_use_cells]} {
+    lappend base_dont_use {*}$dont_use_cells
+}
+set_dont_use $base_dont_use
 
 # read the physical views, when a stage starts from a netlist
 proc read_physical_views {} {
@@ -74,4 +78,36 @@ proc read_routed_parasitics {spef} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     read_spef $spef
+}
+
+# repair hold to a margin, with the settings' delay cells where they name them
+# The delay cells are freed for hold repair alone, since their weak outputs
+# would slow the paths that setup and slew repair buffer.
+proc repair_hold {margin} {
+    upvar #0 hold_cells hold_cells
+    if {[info exists hold_cells]} {
+        unset_dont_use [get_lib_cells $hold_cells]
+    }
+    repair_timing -hold -hold_margin $margin
+    if {[info exists hold_cells]} {
+        set_dont_use [get_lib_cells $hold_cells]
+    }
+}
+
+# keep the tree builder to the settings' clock cells, where they name them
+# Buffers of one Vt keep the tree's balance at every corner, since the
+# flavours speed up by different shares from SS to FF.
+proc bar_clock_flavours {} {
+    upvar #0 clock_dont_use cells
+    if {[info exists cells]} {
+        set_dont_use $cells
+    }
+}
+
+proc free_clock_flavours {} {
+    upvar #0 clock_dont_use cells base_dont_use base
+    if {[info exists cells]} {
+        unset_dont_use $cells
+        set_dont_use $base
+    }
 }

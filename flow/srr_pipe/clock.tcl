@@ -45,7 +45,7 @@ estimate_parasitics -placement
 
 # repair setup, then hold at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 
 # spread again what repair moved

@@ -72,3 +72,8 @@ set fill_cells {}
 foreach vt $vt_flavours {
     lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# a speed grade's settings over these
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)/$design/config.tcl
+}

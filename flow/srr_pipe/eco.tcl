@@ -24,7 +24,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin
     detailed_placement
     global_route -end_incremental
     lassign [split $signal_layers -] bottom_layer top_layer

@@ -24,7 +24,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion

@@ -1,5 +1,12 @@
 # srr_pipe pins
 
+# take the pins of an earlier layout, where the settings name them
+if {[info exists fixed_pins]} {
+    source flow/common/fixed_pins.tcl
+    return
+}
+
+
 # constrain the pins to their edges
 # Quads enter on the west edge and leave on the east edge. Cache fill, slots,
 # events, clock, reset, test and memory test use the north edge, with tclk at

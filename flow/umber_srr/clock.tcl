@@ -200,6 +200,11 @@ proc sink_span {net} {
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]]
 }
 
+# copy the settings' clock gates
+if {[info exists clock_gate_clones]} {
+    source flow/common/clock_gate_clones.tcl
+}
+
 # collect the nets of the register tree
 # The tree takes the register root's net and every net behind the bridge
 # clock mux or behind a clock gate with many registers, or with registers
@@ -280,6 +285,7 @@ if {[info exists ::env(TOOL_HOOKS)]} {
 # These come first, so that the register tree counts their delay and the
 # registers behind a gate end with the rest.
 set gate_nets [lsearch -all -inline -not -exact $tree_nets tclk_registers]
+bar_clock_flavours
 clock_tree_synthesis -clk_nets $gate_nets -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 
 # build the register tree
@@ -335,6 +341,8 @@ puts "clock: $resized steps of clock gate size"
 if {$resized > 0} {
     build_register_tree
 }
+
+free_clock_flavours
 
 # hang each store bank on the register tree, behind a buffer of its own
 # The buffer stands at the bank's clock pin, so that the pin's 25 fF and its
@@ -502,7 +510,7 @@ estimate_parasitics -placement
 
 # repair setup, then hold, in every mode at both corners
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 place_clock_cells {tclk pclk} $clock_square $clock_square_limit
 check_placement

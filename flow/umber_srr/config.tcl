@@ -13,6 +13,11 @@ set blocks {srr_pipe}
 
 # timing
 set sdc constraints/umber_srr.func.sdc
+set mode_sdcs {
+    func constraints/umber_srr.func.sdc
+    bist constraints/umber_srr.bist.sdc
+    shift constraints/umber_srr.shift.sdc
+}
 
 # floorplan
 set aspect 1.8
@@ -83,3 +88,8 @@ set eco_hold_margin 5
 # fill, with plain fillers alone, since decap cells added after routing can
 # break spacing to the wires, in both flavours of the rows' cells
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# a speed grade's settings over these
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+    source $::env(FLOW_GRADE)/$design/config.tcl
+}

@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion

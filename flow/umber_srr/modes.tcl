@@ -37,7 +37,7 @@ proc read_mode {mode} {
             set scene
         }
     }
-    catch {read_sdc -mode $mode constraints/umber_srr.$mode.sdc} result options
+    catch {read_sdc -mode $mode [dict get $::mode_sdcs $mode]} result options
     rename ::sta::scenes {}
     rename ::sta::every_scene ::sta::scenes
     return -options $options $result

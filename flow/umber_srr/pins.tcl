@@ -1,5 +1,12 @@
 # umber_srr pins
 
+# take the pins of an earlier layout, where the settings name them
+if {[info exists fixed_pins]} {
+    source flow/common/fixed_pins.tcl
+    return
+}
+
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -14,6 +14,11 @@ global_placement -skip_io -density $place_density
 stitch_scan_chains $scan_chains $scan_chain_limit $scan_chain_first
 source flow/umber_srr/pins.tcl
 
+# keep the settings' cells in their regions
+if {[info exists regions]} {
+    source flow/common/regions.tcl
+}
+
 # place for timing
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
