@@ -393,3 +393,4 @@ include eco/mbist/mbist.mk
 include eco/recover/recover.mk
 include eco/recover/causes/causes.mk
 include grade/1g2/readings/readings.mk
+include grade/1g2/grade.mk

@@ -1,0 +1,46 @@
+# umber_srr settings of the 1.2 GHz grade
+
+set build build/1g2/umber_srr
+set views build/1g2/views
+set sdc grade/1g2/constraints/umber_srr.func.sdc
+set mode_sdcs {
+    func grade/1g2/constraints/umber_srr.func.sdc
+    bist grade/1g2/constraints/umber_srr.bist.sdc
+    shift constraints/umber_srr.shift.sdc
+}
+
+# libraries
+set vt_flavours {R L SL}
+set fill_cells {}
+foreach vt $vt_flavours {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# pins of release 1.2
+set fixed_pins grade/1g2/pins/umber_srr.pins
+
+# clock tree
+# The tree builder took super-low Vt buffers behind the clock gates, whose
+# registers then came 20 ps early at SS and 30 ps late at FF against the
+# rest. It takes regular Vt cells alone.
+set clock_dont_use {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL INV*_ASAP7_75t_L INV*_ASAP7_75t_SL}
+
+# clock gates
+# The gates of the DC family need 60 to 107 ps of enable setup at SS, the
+# others 34 to 61 ps, and the update port reaches its gate's enable within
+# the 550 ps budget.
+set dont_use_cells {ICGx*DC_ASAP7_75t_*}
+
+# placement regions
+# The update port's registers and their clock gate stand under the update
+# pins at the north end of the column, so that the port's 283 ps inside the
+# block carry no long wire, and the gate's registers lie close together.
+set regions {
+    update_port {20.0 379.0 46.0 386.0} {u_residency_store.update_* u_residency_store.u_update_gate.*}
+}
+
+# clock gate copies
+# The update port's gate clocks 89 registers. Behind a tree of their own it
+# was clocked 178 ps ahead of the top's registers at SS, so its enable missed
+# the port's budget. Three copies drive about 30 registers each, alone.
+set clock_gate_clones {u_residency_store.u_update_gate.u_gate 3}
