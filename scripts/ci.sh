@@ -63,6 +63,9 @@ step lock-recover sh -c "signoff run signoff/srr_pipe_recover.toml --only lock -
 
 # function of release 1.0's frozen design and of the memory test change, on
 # its patched copy
+step lock-grade sh -c "signoff run signoff/srr_pipe_1g2.toml --only lock --out build/signoff/ci.srr_pipe_1g2 \
+  && signoff run signoff/umber_srr_1g2.toml --only lock --out build/signoff/ci.umber_srr_1g2"
+
 step mbist-sources make mbist-sources
 step mbist-pipe-bist-rtl make mbist-pipe-bist-rtl
 side_by_side \
@@ -76,6 +79,9 @@ side_by_side \
   mbist-mutant-proofs "make -j4 -k mbist-mutant-proofs mbist-mutant-proofs-case"
 
 # the placed pipe and its checks
+step function-grade sh -c "make grade-1g2-designs \
+  && signoff run signoff/srr_pipe_1g2.toml --only design,bench --out build/signoff/ci.srr_pipe_1g2.bench"
+
 step flow-srr_pipe make ci-flow
 step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case recover-cases
 step netlist-srr_pipe make netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-srr_pipe-case netlist-reset-srr_pipe-case

@@ -72,6 +72,7 @@ mkdir -p $layouts
 (
   layout_job mbist-layouts make mbist-sources mbist-layouts
   layout_job recover-layouts make recover-layouts recover-checks
+  layout_job grade-layouts make grade-1g2-designs grade-1g2-layouts
 ) &
 background=$!
 
@@ -141,6 +142,15 @@ step recover-pictures make runs/srr_pipe-recover.png runs/umber_srr-recover.png
 
 # causes of the recovery, read from both earlier releases' layouts and runs
 step recover-causes make recover-causes
+
+# the 1.2 GHz grade: the readings on release 1.2, its layouts, sign-off and
+# own checks
+step grade-readings make grade-readings
+layout_step grade-layouts
+step grade-signoff-srr_pipe signoff run signoff/srr_pipe_1g2.toml --release --out build/signoff/srr_pipe_1g2.full
+step grade-signoff-umber_srr signoff run signoff/umber_srr_1g2.toml --release --out build/signoff/umber_srr_1g2.full
+step grade-checks make grade-1g2-checks
+step grade-bench make grade-1g2-bench
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "signoff: $passed passed, $failed failed"

@@ -9,8 +9,16 @@ set ::clock_tree_built 1
 file mkdir $build/reports
 
 # time the extracted wires in every mode
-read_routed_parasitics $build/eco.spef
-read_modes
+# The settings may ask for the modes first, so that the memory test and scan
+# shift scenes get the extracted wires too. Releases up to 1.2 read the
+# wires first, and their layouts stay as released.
+if {[info exists modes_before_parasitics]} {
+    read_modes
+    read_routed_parasitics $build/eco.spef
+} else {
+    read_routed_parasitics $build/eco.spef
+    read_modes
+}
 set before [scene_summary]
 set setup [worst_slack max]
 set hold [worst_slack min]

@@ -20,8 +20,16 @@ save_stage final
 write_verilog $build/final.v
 
 # report every mode at each corner on extracted wires
-read_routed_parasitics $build/final.spef
-read_modes
+# The settings may ask for the modes first, so that the memory test and scan
+# shift scenes get the extracted wires too. Releases up to 1.2 read the
+# wires first, and their layouts stay as released.
+if {[info exists modes_before_parasitics]} {
+    read_modes
+    read_routed_parasitics $build/final.spef
+} else {
+    read_routed_parasitics $build/final.spef
+    read_modes
+}
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/final.setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/final.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final.electrical.txt

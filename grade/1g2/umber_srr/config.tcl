@@ -36,7 +36,7 @@ set dont_use_cells {ICGx*DC_ASAP7_75t_*}
 # pins at the north end of the column, so that the port's 283 ps inside the
 # block carry no long wire, and the gate's registers lie close together.
 set regions {
-    update_port {20.0 379.0 46.0 386.0} {u_residency_store.update_* u_residency_store.u_update_gate.*}
+    update_port {20.0 374.0 46.0 381.0} {u_residency_store.update_* u_residency_store.u_update_gate.*}
 }
 
 # clock gate copies
@@ -44,3 +44,17 @@ set regions {
 # was clocked 178 ps ahead of the top's registers at SS, so its enable missed
 # the port's budget. Three copies drive about 30 registers each, alone.
 set clock_gate_clones {u_residency_store.u_update_gate.u_gate 3}
+
+# routed timing
+# The ECO and final reports read the modes before the extracted wires, so
+# that the memory test and scan shift scenes are timed with wires. Read the
+# other way round, the ECO missed a memory test path that sign-off failed by
+# 59 ps.
+set modes_before_parasitics 1
+
+# ECO margins
+# On release 1.2's routed top the router read input-port paths up to 12 ps
+# better than sign-off at SS (run umber_srr-20), so the ECO keeps 13 ps of
+# setup. A hold margin of 10 ps took 3,124 buffers and left the update
+# port's registers short of both setup and hold, so hold keeps the top's 5 ps.
+set eco_setup_margin 13
