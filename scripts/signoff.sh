@@ -118,7 +118,7 @@ step pictures make runs/srr_pipe.png runs/umber_srr.png $change
 recover="$(make -s print-recover-checked)"
 step recover-frozen-sections sh -c 'make recover-frozen && git diff --exit-code signoff/srr_pipe_recover.frozen.toml signoff/umber_srr_recover.frozen.toml'
 step recover-buffers make recover-buffers
-step recover-release-checksums make release-checksums
+step recover-release-checksums make release-checksums release-1.2-checksums
 
 # the recovered pipe: own checks and sign-off
 step recover-own-checks-srr_pipe make own-checks-srr_pipe $recover

@@ -147,3 +147,9 @@ recover-cases:
 	else \
 		echo "the frozen section failed the changes that remove no cell, as it must"; \
 	fi
+
+# the recovered layouts against release 1.2's build
+.PHONY: release-1.2-checksums
+release-1.2-checksums: $(foreach level,$(LEVELS),$(RECOVER)/$(level)/final.gds)
+	@echo "layouts against release 1.2's build"
+	sha256sum --check --strict runs/release-1.2-layouts.sha256

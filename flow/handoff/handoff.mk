@@ -30,7 +30,7 @@ handoff_corner = $(patsubst .%,%,$(suffix $*))
 handoff: handoff-views handoff-checks handoff-release-1.1 handoff-release-1.0 handoff-checksums
 
 # both designs' views of releases 1.0 and 1.1 against those released
-handoff-checksums: handoff-release-1.0 handoff-release-1.1
+handoff-checksums: handoff-views handoff-release-1.0 handoff-release-1.1
 	@echo "hand-off views against the releases' builds"
 	sha256sum --check --strict --quiet runs/release-handoff.sha256
 
