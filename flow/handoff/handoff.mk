@@ -12,13 +12,27 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist
 HANDOFF_CHECKS := $(HANDOFF)/checks
 
+# A speed grade names its settings folder, its constraints folder ahead of
+# the release's, its memories' power and its make target. Left empty, they
+# give the releases' views.
+HANDOFF_GRADE :=
+HANDOFF_SDC_FOLDERS := constraints
+HANDOFF_MEMORY_POWER :=
+HANDOFF_TARGET :=
+
+# constraints of a level and mode, from the first folder that holds them
+handoff_sdc = $(firstword $(wildcard $(foreach folder,$(HANDOFF_SDC_FOLDERS),$(folder)/$(1).$(2).sdc)) \
+	$(lastword $(HANDOFF_SDC_FOLDERS))/$(1).$(2).sdc)
+handoff_settings = $(HANDOFF_CONFIGS)/$(1)/config.tcl $(if $(HANDOFF_GRADE),$(HANDOFF_GRADE)/$(1)/config.tcl)
+
 # The views and their checks run on four threads. The setting stays private,
 # so that the layout stages that they depend on keep their own.
 HANDOFF_THREADS := 4
 $(HANDOFF)/% handoff-timing-%: private THREADS := $(HANDOFF_THREADS)
 handoff-cases: private THREADS := $(HANDOFF_THREADS)
 HANDOFF_RUN = HANDOFF_ROOT=$(HANDOFF) HANDOFF_SCRATCH=$(HANDOFF_SCRATCH) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	HANDOFF_CONFIGS=$(HANDOFF_CONFIGS) $(LAYOUT)
+	HANDOFF_CONFIGS=$(HANDOFF_CONFIGS) $(if $(HANDOFF_GRADE),FLOW_GRADE=$(HANDOFF_GRADE)) \
+	$(if $(HANDOFF_MEMORY_POWER),HANDOFF_MEMORY_POWER="$(HANDOFF_MEMORY_POWER)") $(LAYOUT)
 
 # mode and corner of a constraints file, from its stem
 handoff_mode = $(basename $*)
@@ -51,26 +65,28 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LAYOUTS)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LAYOUTS)/$(1)/final.odb flow/handoff/layout.tcl $(HANDOFF_CONFIGS)/$(1)/config.tcl
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_LAYOUTS)/$(1)/final.odb flow/handoff/layout.tcl $(call handoff_settings,$(1))
 	@echo "hand-off abstract, netlists and parasitics: $(1)"
 	@mkdir -p $$(@D)
 	$$(call handoff_session,$(1).layout,HANDOFF_DESIGN=$(1) HANDOFF_FOLDER=$(HANDOFF)/$(1),flow/handoff/layout.tcl)
 
 $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/$(1).spef: $(HANDOFF)/$(1)/$(1).lef ;
 
-$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/timing.tcl $(FLOW_COMMON) \
-		$(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) \
+$(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/handoff/timing.tcl $(FLOW_COMMON) $(call handoff_settings,$(1)) \
+		$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode))) \
 		$(foreach macro,$($(1)_MACROS),$(HANDOFF_VIEWS)/$(macro).lib) \
 		$(foreach block,$($(1)_BLACKBOXES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(block)/$(block).$(corner).lib))
 	@echo "hand-off constraints$$(if $$(filter func.%,$$*), and timing view): $(1) $$*"
-	$$(call handoff_session,$(1).$$*,HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$(handoff_mode) FLOW_CORNER=$$(handoff_corner),flow/handoff/timing.tcl)
+	$$(call handoff_session,$(1).$$*,HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$(handoff_mode) FLOW_CORNER=$$(handoff_corner) \
+		HANDOFF_SDC=$$(call handoff_sdc,$(1),$$(handoff_mode)),flow/handoff/timing.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib): $(HANDOFF)/$(1)/$(1).%.lib: $(HANDOFF)/$(1)/$(1).func.%.sdc ;
 
 $(HANDOFF)/$(1)/MANIFEST.txt: flow/handoff/manifest.tcl $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(corner).lib) \
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1).$(mode).$(corner).sdc))
-	tclsh flow/handoff/manifest.tcl $(1) $(HANDOFF)/$(1) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"
+	$(if $(HANDOFF_MEMORY_POWER),HANDOFF_MEMORY_POWER="$(HANDOFF_MEMORY_POWER)") tclsh flow/handoff/manifest.tcl \
+		$(1) $(HANDOFF)/$(1) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)" $(if $(HANDOFF_TARGET),$(HANDOFF_LAYOUTS) $(HANDOFF_TARGET))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 

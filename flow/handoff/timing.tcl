@@ -24,7 +24,7 @@ read_spef $folder/$design.spef
 # parent drives the pins itself. The constraints are read after the
 # parasitics, so that the register of the mean clock arrival is picked on the
 # routed tree.
-set channel [open constraints/$design.$mode.sdc]
+set channel [open $::env(HANDOFF_SDC)]
 set text [read $channel]
 close $channel
 set mode_sdc $::env(HANDOFF_SCRATCH)/$design.$mode.$corner.sdc
@@ -51,8 +51,12 @@ write_timing_model -corner $corner -library_name ${design}_$corner $library
 
 # add up the memories' power
 # Their run-time views hold no internal power, so the design plan's figures
-# (section SRAM power) stand for each memory at every corner.
+# (section SRAM power) stand for each memory at every corner. A speed grade
+# gives its own, because a memory's power follows its access rate.
 set memory_power {fakeregfile_128x64 1.5e-3 fakeram_256x128 4.0e-3}
+if {[info exists ::env(HANDOFF_MEMORY_POWER)]} {
+    set memory_power $::env(HANDOFF_MEMORY_POWER)
+}
 set memories 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
