@@ -37,3 +37,63 @@ $(GRADE_1G2_DESIGNS) &: $(MBIST_SOURCES)/.patched $(GRADE_1G2)/flow/design_files
 
 .PHONY: grade-1g2-designs
 grade-1g2-designs: $(GRADE_1G2_DESIGNS)
+
+# hand-off views of the grade
+GRADE_1G2_HANDOFF ?= $(GRADE_1G2_BUILD)/handoff
+GRADE_1G2_HANDOFF_SCRATCH ?= $(GRADE_1G2_HANDOFF)/scratch
+GRADE_1G2_RELEASE := $(BUILD)/recover/handoff
+
+# The hand-off reads the grade's layouts and memory views and never builds
+# them. Without these rules the main build's stage rules would take
+# build/1g2/LEVEL for a level of their own.
+grade_1g2_missing = @echo "missing $@, which make grade-1g2-layouts builds"; exit 1
+$(GRADE_1G2_BUILD)/%/final.odb:
+	$(grade_1g2_missing)
+$(GRADE_1G2_BUILD)/%/final.gds:
+	$(grade_1g2_missing)
+$(GRADE_1G2_VIEWS)/%.lib:
+	$(grade_1g2_missing)
+
+# the release's hand-off flow on the grade's settings and constraints
+# The memories' power is that of the grade's sign-off: the design plan's
+# figures at 1.2 times the access rate.
+GRADE_1G2_HANDOFF_SETTINGS = HANDOFF=$(GRADE_1G2_HANDOFF) \
+	HANDOFF_SCRATCH=$(GRADE_1G2_HANDOFF_SCRATCH) HANDOFF_LAYOUTS=$(GRADE_1G2_BUILD) \
+	HANDOFF_VIEWS=$(GRADE_1G2_VIEWS) HANDOFF_CONFIGS=flow HANDOFF_GRADE=$(GRADE_1G2) \
+	HANDOFF_SDC_FOLDERS="$(GRADE_1G2)/constraints constraints" \
+	HANDOFF_MEMORY_POWER="fakeregfile_128x64 1.8e-3 fakeram_256x128 4.8e-3" \
+	HANDOFF_TARGET=grade-1g2-handoff
+
+# a grade's abstract against release 1.2's, byte for byte or by outline and pins
+# $(1) level, $(2) folder of the grade's views, $(3) corners of the timing
+# views to list, $(4) the table
+define grade_1g2_abstract
+	@test -f $(GRADE_1G2_RELEASE)/$(1)/$(1).lef || { echo "missing $(GRADE_1G2_RELEASE)/$(1)/$(1).lef"; exit 1; }
+	@test -f $(2)/$(1).lef || { echo "missing $(2)/$(1).lef"; exit 1; }
+	@if cmp -s $(GRADE_1G2_RELEASE)/$(1)/$(1).lef $(2)/$(1).lef; then \
+		echo "abstract of $(1): equal to release 1.2's byte for byte"; \
+	else \
+		echo "abstract of $(1): not equal to release 1.2's byte for byte, outline and pins compared; lines of one alone:"; \
+		diff $(GRADE_1G2_RELEASE)/$(1)/$(1).lef $(2)/$(1).lef | grep '^[<>]' | head -20; \
+	fi
+	@mkdir -p $(dir $(4))
+	@python3 flow/handoff/compare_release.py $(1) $(GRADE_1G2_RELEASE)/$(1) $(2) $(3) > $(4) \
+		|| { cat $(4); exit 1; }
+	@cat $(4)
+endef
+
+.PHONY: grade-1g2-handoff grade-1g2-handoff-cases
+
+# views, their checks, and both levels against release 1.2
+# Release 1.2's pipe views are checked again from its own tables, so that
+# both grades' differences stand side by side.
+grade-1g2-handoff:
+	$(MAKE) --no-print-directory $(GRADE_1G2_HANDOFF_SETTINGS) handoff-views handoff-checks
+	$(call grade_1g2_abstract,srr_pipe,$(GRADE_1G2_HANDOFF)/srr_pipe,$(HANDOFF_CORNERS),$(GRADE_1G2_HANDOFF)/checks/release-1.2.srr_pipe.txt)
+	$(call grade_1g2_abstract,umber_srr,$(GRADE_1G2_HANDOFF)/umber_srr,$(HANDOFF_CORNERS),$(GRADE_1G2_HANDOFF)/checks/release-1.2.umber_srr.txt)
+	@echo "release 1.2's pipe view against flat timing, from its own tables"
+	@for corner in $(HANDOFF_CORNERS); do \
+		tclsh flow/handoff/check_timing.tcl $$corner $(GRADE_1G2_RELEASE)/checks/pipe_pins.$$corner.flat.txt \
+			$(GRADE_1G2_RELEASE)/checks/pipe_pins.$$corner.block.txt || exit 1; \
+	done
+	@echo "grade-1g2-handoff: pass, views in $(GRADE_1G2_HANDOFF)"
