@@ -64,23 +64,23 @@ GRADE_1G2_HANDOFF_SETTINGS = HANDOFF=$(GRADE_1G2_HANDOFF) \
 	HANDOFF_MEMORY_POWER="fakeregfile_128x64 1.8e-3 fakeram_256x128 4.8e-3" \
 	HANDOFF_TARGET=grade-1g2-handoff
 
-# a grade's abstract against release 1.2's, byte for byte or by outline and pins
-# $(1) level, $(2) folder of the grade's views, $(3) corners of the timing
-# views to list, $(4) the table
-define grade_1g2_abstract
-	@test -f $(GRADE_1G2_RELEASE)/$(1)/$(1).lef || { echo "missing $(GRADE_1G2_RELEASE)/$(1)/$(1).lef"; exit 1; }
-	@test -f $(2)/$(1).lef || { echo "missing $(2)/$(1).lef"; exit 1; }
-	@if cmp -s $(GRADE_1G2_RELEASE)/$(1)/$(1).lef $(2)/$(1).lef; then \
-		echo "abstract of $(1): equal to release 1.2's byte for byte"; \
+# a level's abstract against release 1.2's, byte for byte or by outline and
+# pins, with the moves in its timing views
+GRADE_1G2_ABSTRACTS = $(GRADE_1G2_HANDOFF)
+GRADE_1G2_ABSTRACT_CORNERS = $(HANDOFF_CORNERS)
+grade-1g2-abstract-%:
+	@test -f $(GRADE_1G2_RELEASE)/$*/$*.lef || { echo "missing $(GRADE_1G2_RELEASE)/$*/$*.lef"; exit 1; }
+	@test -f $(GRADE_1G2_ABSTRACTS)/$*/$*.lef || { echo "missing $(GRADE_1G2_ABSTRACTS)/$*/$*.lef"; exit 1; }
+	@if cmp -s $(GRADE_1G2_RELEASE)/$*/$*.lef $(GRADE_1G2_ABSTRACTS)/$*/$*.lef; then \
+		echo "abstract of $*: equal to release 1.2's byte for byte"; \
 	else \
-		echo "abstract of $(1): not equal to release 1.2's byte for byte, outline and pins compared; lines of one alone:"; \
-		diff $(GRADE_1G2_RELEASE)/$(1)/$(1).lef $(2)/$(1).lef | grep '^[<>]' | head -20; \
+		echo "abstract of $*: not equal to release 1.2's byte for byte, outline and pins compared; lines of one alone:"; \
+		diff $(GRADE_1G2_RELEASE)/$*/$*.lef $(GRADE_1G2_ABSTRACTS)/$*/$*.lef | grep '^[<>]' | head -20; \
 	fi
-	@mkdir -p $(dir $(4))
-	@python3 flow/handoff/compare_release.py $(1) $(GRADE_1G2_RELEASE)/$(1) $(2) $(3) > $(4) \
-		|| { cat $(4); exit 1; }
-	@cat $(4)
-endef
+	@mkdir -p $(GRADE_1G2_ABSTRACTS)/checks
+	@python3 flow/handoff/compare_release.py $* $(GRADE_1G2_RELEASE)/$* $(GRADE_1G2_ABSTRACTS)/$* $(GRADE_1G2_ABSTRACT_CORNERS) \
+		> $(GRADE_1G2_ABSTRACTS)/checks/release-1.2.$*.txt || { cat $(GRADE_1G2_ABSTRACTS)/checks/release-1.2.$*.txt; exit 1; }
+	@cat $(GRADE_1G2_ABSTRACTS)/checks/release-1.2.$*.txt
 
 .PHONY: grade-1g2-handoff grade-1g2-handoff-cases
 
@@ -89,11 +89,24 @@ endef
 # both grades' differences stand side by side.
 grade-1g2-handoff:
 	$(MAKE) --no-print-directory $(GRADE_1G2_HANDOFF_SETTINGS) handoff-views handoff-checks
-	$(call grade_1g2_abstract,srr_pipe,$(GRADE_1G2_HANDOFF)/srr_pipe,$(HANDOFF_CORNERS),$(GRADE_1G2_HANDOFF)/checks/release-1.2.srr_pipe.txt)
-	$(call grade_1g2_abstract,umber_srr,$(GRADE_1G2_HANDOFF)/umber_srr,$(HANDOFF_CORNERS),$(GRADE_1G2_HANDOFF)/checks/release-1.2.umber_srr.txt)
+	$(MAKE) --no-print-directory $(foreach level,$(LEVELS),grade-1g2-abstract-$(level))
 	@echo "release 1.2's pipe view against flat timing, from its own tables"
 	@for corner in $(HANDOFF_CORNERS); do \
 		tclsh flow/handoff/check_timing.tcl $$corner $(GRADE_1G2_RELEASE)/checks/pipe_pins.$$corner.flat.txt \
 			$(GRADE_1G2_RELEASE)/checks/pipe_pins.$$corner.block.txt || exit 1; \
 	done
 	@echo "grade-1g2-handoff: pass, views in $(GRADE_1G2_HANDOFF)"
+
+# the release's cases on the grade's views, and a pin moved against release
+# 1.2's, all of which must fail
+GRADE_1G2_CASES := $(GRADE_1G2_HANDOFF_SCRATCH)/cases
+grade-1g2-handoff-cases:
+	$(MAKE) --no-print-directory $(GRADE_1G2_HANDOFF_SETTINGS) handoff-cases
+	@tclsh tests/cases/handoff/fault.tcl pin_moved $(GRADE_1G2_HANDOFF)/srr_pipe/srr_pipe.lef \
+		$(GRADE_1G2_CASES)/pin_moved/srr_pipe/srr_pipe.lef
+	@if $(MAKE) --no-print-directory grade-1g2-abstract-srr_pipe GRADE_1G2_ABSTRACTS=$(GRADE_1G2_CASES)/pin_moved \
+		GRADE_1G2_ABSTRACT_CORNERS=; then \
+		echo "the abstract check against release 1.2 passed a moved pin"; exit 1; \
+	else \
+		echo "the abstract check against release 1.2 failed the moved pin, as it must"; \
+	fi

@@ -42,6 +42,24 @@ switch $fault {
             set line
         }]
     }
+    pin_moved {
+        # move one pin of an abstract 0.144 um north, as a layout whose pin
+        # left its place would show it
+        set inside 0
+        set lines [lmap line $lines {
+            if {[regexp {^  PIN qin_valid$} $line]} {
+                set inside 1
+            } elseif {[regexp {^  END qin_valid$} $line]} {
+                set inside 0
+            } elseif {$inside && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)( ;.*)$} $line -> head left bottom right top tail]} {
+                set bottom [format %.3f [expr {$bottom + 0.144}]]
+                set top [format %.3f [expr {$top + 0.144}]]
+                set line "$head$left $bottom $right $top$tail"
+                incr changed
+            }
+            set line
+        }]
+    }
     default {
         puts "handoff_fault: unknown fault $fault"
         exit 1
