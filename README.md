@@ -129,6 +129,8 @@ that each one runs. `make` with no target places the pipe.
 | `make grade-readings` | the readings for the 1.2 GHz grade, from release 1.2's layouts and sign-off runs: its paths with a tclk of 833 ps on sign-off's extraction, and the router's timer against sign-off by endpoint class, in `build/1g2/readings/` |
 | `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt to GDS, a whole sign-off run with the release bars of each of the six configurations, and every own check on the layouts of both changes: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures, then the readings of the causes |
 | `make handoff` | the hand-off views of the recovery in `build/recover/handoff/LEVEL/`, of release 1.1 in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, the recovery's against both, and 1.0's and 1.1's against the released views' checksums |
+| `make grade-1g2-handoff` | the hand-off views of the 1.2 GHz grade in `build/1g2/handoff/LEVEL/` (or `GRADE_1G2_HANDOFF`), read from the grade's layouts without building them, with the checks of `make handoff` and both abstracts against release 1.2's |
+| `make grade-1g2-handoff-cases` | the hand-off checks on faulty copies of the grade's views, which must fail: a renamed pin, a late clock and a moved pin |
 | `make bist-miss` | release 1.0's known memory test miss, shown on the frozen design |
 | `make model` | the protocol models (needs the `rumur` package), outside CI |
 | `signoff run signoff/srr_pipe.toml` | the whole sign-off of one configuration: `srr_pipe` and `umber_srr` for release 1.0, `srr_pipe_mbist` and `umber_srr_mbist` for the memory test change, `srr_pipe_recover` and `umber_srr_recover` for the recovery |
