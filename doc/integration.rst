@@ -436,3 +436,71 @@ Two checks run with the views: the slack at every pipe pin, flat against
 the pipe's Liberty view, within 5 ps at each corner, and every abstract pin a
 netlist port and the reverse. The Liberty views rest on the memories'
 typical models and are estimates.
+
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (release 1.3) is release 1.2's design in new layouts of
+both levels, with ``tclk`` at 833 ps in func and bist. In shift ``tclk``
+keeps its 10 ns period, and ``pclk`` runs at 100 MHz in every mode. The
+outline, pins and pin order of both levels are release 1.2's, and the
+grade's sign-off checks them against release 1.2's layouts. The port
+budgets of section Port budgets are unchanged in ps, so the time that they
+leave outside the block is the same at both grades. The logic is release
+1.2's, so ``mbist_done`` rises after the same number of cycles, and a test
+program that waits a fixed time waits about 9.7 us at 1.2 GHz (the 11,660
+cycles that the interface specification allows).
+
+``make grade-1g2-handoff`` builds the grade's views of both levels in
+``build/1g2/handoff/LEVEL/`` with the scripts of the shipped views, on the
+grade's layouts and its constraints of func and bist. It runs the checks of
+section Hand-off views and compares each abstract with release 1.2's.
+
+.. table:: Views of each level between release 1.2 and the grade
+
+   ======================  ==================================================================
+   File                    What you do when you change grade
+   ======================  ==================================================================
+   ``LEVEL.v``,            Take the grade's, whose cells, repair and scan chains are its own
+   ``LEVEL.pg.v``
+   ``LEVEL.spef``          Take the grade's
+   ``LEVEL.CORNER.lib``    Take the grade's at all three corners
+   ``LEVEL.MODE.CORNER``   Take the grade's, with func and bist at 833 ps and every mode
+   ``.sdc``                timed on the grade's layout
+   ``LEVEL.lef``           Keep release 1.2's
+   ``LEVEL.gds``           Keep the slot, where the grade's layout stands with release 1.2's
+                           outline and pins
+   ======================  ==================================================================
+
+The grade's abstracts have release 1.2's outline and pins (1,086 at the
+pipe, 3,998 at the top). They are not equal byte for byte, because they
+also block the two super-low Vt implant layers, ``SLVTN`` and ``SLVTP``,
+over the whole die, since the grade uses those cells. Nothing of the chip
+is placed over the block, so a floorplan built on release 1.2's abstract
+stands.
+
+.. table:: Pipe view against flat timing, largest slack difference at a pipe pin (bound 5 ps)
+
+   =======  ===================  ===================
+   Corner   Grade, setup / hold  1.2, setup / hold
+   =======  ===================  ===================
+   slow     2.18 / 1.46 ps       1.87 / 1.31 ps
+   typical  1.56 / 1.14 ps       1.39 / 1.08 ps
+   fast     1.22 / 0.87 ps       1.11 / 0.92 ps
+   =======  ===================  ===================
+
+The grade's figures are from ``make grade-1g2-handoff`` and release 1.2's
+from its own tables of run umber_srr-19.
+
+Power over the virus window at the typical corner is 27.01 mW in each pipe
+(the grade's sign-off of ``srr_pipe_1g2``). PLACEHOLDER: the power of one
+copy of ``umber_srr`` and of the 48 copies comes from the grade's sign-off
+of ``umber_srr_1g2``, which has not run yet. Release 1.2 gives 111.55 mW a
+copy, or 5,354.4 mW over the 48 copies. Sign-off and the grade's Liberty
+views count 1.8 mW for each register file and 4.8 mW for each store memory,
+the design plan's figures at 1.2 times the access rate.
+
+The clock insertion delays, supply currents, drops and scan chain lengths
+of the sections above were measured on releases 1.0 to 1.2, not on the
+grade.
