@@ -482,24 +482,32 @@ stands.
 
 .. table:: Pipe view against flat timing, largest slack difference at a pipe pin (bound 5 ps)
 
-   =======  ===================  ===================
-   Corner   Grade, setup / hold  1.2, setup / hold
-   =======  ===================  ===================
+   =======  ===================  =========================
+   Corner   Grade, setup / hold  Release 1.2, setup / hold
+   =======  ===================  =========================
    slow     2.18 / 1.46 ps       1.87 / 1.31 ps
    typical  1.56 / 1.14 ps       1.39 / 1.08 ps
    fast     1.22 / 0.87 ps       1.11 / 0.92 ps
-   =======  ===================  ===================
+   =======  ===================  =========================
 
 The grade's figures are from ``make grade-1g2-handoff`` and release 1.2's
 from its own tables of run umber_srr-19.
 
-Power over the virus window at the typical corner is 27.01 mW in each pipe
-(the grade's sign-off of ``srr_pipe_1g2``). PLACEHOLDER: the power of one
-copy of ``umber_srr`` and of the 48 copies comes from the grade's sign-off
-of ``umber_srr_1g2``, which has not run yet. Release 1.2 gives 111.55 mW a
-copy, or 5,354.4 mW over the 48 copies. Sign-off and the grade's Liberty
-views count 1.8 mW for each register file and 4.8 mW for each store memory,
-the design plan's figures at 1.2 times the access rate.
+.. table:: Power over the virus window at the typical corner
+
+   ===================  ============  ============  =========================================
+   Figure               Grade         Release 1.2   Source of the grade's figure
+   ===================  ============  ============  =========================================
+   One pipe             27.01 mW      21.89 mW      The grade's sign-off of ``srr_pipe_1g2``
+   One copy             137.02 mW     111.55 mW     The grade's sign-off of ``umber_srr_1g2``
+   48 copies            6,577.0 mW    5,354.4 mW    Forty-eight times one copy
+   ===================  ============  ============  =========================================
+
+The grade takes 25.47 mW more a copy, or 1,222.6 mW more over the 48
+copies. Sign-off and the grade's Liberty views count 1.8 mW for each
+register file and 4.8 mW for each store memory, the design plan's figures
+at 1.2 times the access rate. Both sign-off runs passed their power check,
+but the grade is not yet signed off as a whole.
 
 The clock insertion delays, supply currents, drops and scan chain lengths
 of the sections above were measured on releases 1.0 to 1.2, not on the
