@@ -41,7 +41,7 @@ handoff_corner = $(patsubst .%,%,$(suffix $*))
 .PHONY: handoff handoff-views handoff-checks handoff-cases handoff-pins-% handoff-timing-% handoff-release-1.0 \
 	handoff-release-1.1 handoff-checksums
 
-handoff: handoff-views handoff-checks handoff-release-1.1 handoff-release-1.0 handoff-checksums
+handoff: handoff-views handoff-checks handoff-release-1.1 handoff-release-1.0 handoff-checksums grade-1g2-handoff
 
 # both designs' views of releases 1.0 and 1.1 against those released
 handoff-checksums: handoff-views handoff-release-1.0 handoff-release-1.1
