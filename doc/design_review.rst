@@ -6,7 +6,8 @@ block by working concrete cases through it. The findings fall into ordinary
 operation (O), limits, errors and mode changes (L), and budgets (B). A second
 review of the plan added four cases (S), and the protocol model added one
 (P). Release 1.1 added two memory test escapes (T), found after release 1.0
-by a failing run and a surviving mutant. A finding is high where the design
+by a failing run and a surviving mutant, and the 1.2 GHz grade of release
+1.3 added its cases (G). A finding is high where the design
 fails or a limit of the specification is missed, and medium where it would
 force a large rework later. Each row gives the fix that the plan took, or the
 reason for none, and the test or run that covers it.
@@ -213,3 +214,56 @@ reason for none, and the test or run that covers it.
        store memory between bits an even distance apart, which the
        checkerboard alone does not separate; netlist BIST check with an
        in-word fault in a store memory
+   * - G1
+     - At 833 ps the update port's 550 ps budget leaves 253 ps inside the
+       top. Release 1.2's layout misses it by up to 86 ps at SS on the update
+       inputs, and in the grade's first layouts the update registers' clock
+       gate, behind a tree of its own, was clocked about 180 ps ahead of the
+       other registers, which its enable could not meet.
+     - high
+     - The registers and their gate stand in a region under the update
+       pins, three copies of the gate each drive about 30 registers alone,
+       and the gates whose enable setup is longest are barred.
+     - Readings run umber_srr-20; grade sign-off ``slack`` at both levels;
+       flat timing
+   * - G2
+     - The grade must fit release 1.2's fixed pipe core within the
+       utilization band of 53% (+- 1.5), with 81 um2 left for growth, while
+       hold at FF takes more buffers with faster cells.
+     - medium
+     - Setup closes with Vt alone (super-low Vt cells share the
+       footprints), and hold repair uses delay cells, which give a buffer's
+       delay in less area.
+     - ``make grade-1g2-checks`` (utilization and SLVT share); grade
+       sign-off ``placement``
+   * - G3
+     - A multicycle or false path inside tclk would let a path that the
+       pipeline loads every cycle miss the period.
+     - high
+     - The grade adds no exception inside tclk; the only bounds changed are
+       those of one tclk period on the clock crossings and reset inputs,
+       which become 833 ps.
+     - Grade sign-off ``exceptions`` and ``sdc``
+   * - G4
+     - A new layout could move a pipe out of its slot, or a pin or the
+       outline of either level, so that the GPU's floorplan takes only one
+       grade.
+     - high
+     - The grade's floorplans place release 1.2's pins from lists written
+       from its final DEFs, and the top places the pipes where release 1.2
+       does. The grade carries no RTL patch, so no equivalence proof
+       against release 1.2's design is needed beyond sign-off's own.
+     - Grade sign-off ``frozen`` (ports, pins, pin order and outline
+       against release 1.2's final DEFs) and ``equiv``; ``make
+       check-channels`` on the grade's top; ``make grade-1g2-handoff``
+       (abstracts against release 1.2's)
+   * - G5
+     - At 833 ps the simulator's 1 ps step rounds tclk's half period to
+       417 ps, and in the locked bench's ``reset_apb`` one ``trst_n`` fall
+       lands on the tclk edge at which the bench samples ``upd_ready``.
+       The design clears ``upd_ready`` in that step, after the sample.
+     - medium
+     - None in the design, which behaves as specified. The items are open
+       in the sign-off of the grade, and every test of the bench runs at
+       832 ps, which the 1 ps step holds exactly.
+     - Grade sign-off ``bench`` (open); ``make grade-1g2-bench``

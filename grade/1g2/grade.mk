@@ -110,3 +110,17 @@ grade-1g2-handoff-cases:
 	else \
 		echo "the abstract check against release 1.2 failed the moved pin, as it must"; \
 	fi
+
+# the grade's pipes where release 1.2 places them, and a top with one pipe
+# moved 0.432 um, which the check must fail
+.PHONY: grade-1g2-places grade-1g2-places-case
+grade-1g2-places:
+	python3 $(GRADE_1G2)/flow/check_places.py $(GRADE_1G2_BUILD)/umber_srr/final.def $(BUILD)/recover/umber_srr/final.def
+
+grade-1g2-places-case:
+	@if python3 $(GRADE_1G2)/flow/check_places.py tests/cases/grade_places/moved_pipe.def \
+		$(BUILD)/recover/umber_srr/final.def; then \
+		echo "check_places passed a moved pipe"; exit 1; \
+	else \
+		echo "check_places failed the moved pipe, as it must"; \
+	fi
