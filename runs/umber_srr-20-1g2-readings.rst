@@ -1,5 +1,5 @@
-umber_srr 20: readings for the 1.2 GHz grade (draft)
-====================================================
+umber_srr 20: readings for the 1.2 GHz grade
+============================================
 
 The 1.2 GHz grade runs tclk at 833 ps in func and bist, with setup at SS
 under on-chip variation and 30 ps of uncertainty, and hold at FF with 8 ps.
@@ -197,6 +197,35 @@ output paths. Since input ports read at most 7.1 ps too well, 8 ps covers
 them, and the hold buffers of the update inputs could give setup back at
 833 ps. The router reads output ports far worse than sign-off, so no guard
 is needed there, and a repair to the router's own zero would pad them.
+
+The plan by class
+-----------------
+
+==============  ==============================================================
+Class           Plan for the grade
+==============  ==============================================================
+register        Logic depth at the pipe, with 409 of 440 cells low Vt already.
+                Synthesis and repair take super-low Vt cells too, which share
+                the footprints, so the fixed core keeps its area. No RTL
+                change unless a path still misses after that.
+memory input    The same Vt choice. At the top, the memory test scenes are
+                timed with extracted wires in the routed ECO, and the hold
+                buffers on the engine's long writes are not added blind to
+                setup in those scenes.
+engine          As memory input.
+memory output   None: the worst keeps +354.5 ps (pipe) and +152.8 ps (top).
+input port      The top's update port: its registers and their clock gate
+                near the update pins, the gate clocked with the registers
+                rather than a tree ahead of them, and a setup guard of
+                13 ps in the routed ECO.
+output port     No guard, since the router reads them 25 to 58 ps worse than
+                sign-off.
+clock arrival   One Vt for the top's tree buffers, so that gated branches
+                keep their balance from SS to FF.
+==============  ==============================================================
+
+What closed each class, and the grade's layouts, are in run
+umber_srr-21.
 
 Not run or not checked
 ----------------------
