@@ -23,6 +23,31 @@ srr_pipe,setup_slack_ns,0.059151
 srr_pipe,synth_cells,24152
 srr_pipe,timed_endpoints,42676
 srr_pipe,wire_length_um,157093
+srr_pipe_1g2,bench_bist_cycles,11528
+srr_pipe_1g2,bench_cycles,3018
+srr_pipe_1g2,bench_faults_escaped,0
+srr_pipe_1g2,bench_latency_max_cycles,12
+srr_pipe_1g2,bench_latency_min_cycles,12
+srr_pipe_1g2,bench_merge_first_toggle_rate,0.064
+srr_pipe_1g2,bench_merge_shared_taps,14.67
+srr_pipe_1g2,bench_merge_toggle_rate,0.254
+srr_pipe_1g2,bench_quads_per_cycle,1
+srr_pipe_1g2,bench_trilinear_cycles_per_quad,2
+srr_pipe_1g2,bench_updates_per_cycle,0.5
+srr_pipe_1g2,bench_virus_end_ns,4286.3
+srr_pipe_1g2,bench_virus_start_ns,1784.3
+srr_pipe_1g2,cell_area_um2,4646.3
+srr_pipe_1g2,core_area_um2,10638
+srr_pipe_1g2,die_area_um2,11100.6
+srr_pipe_1g2,excepted_endpoints,0
+srr_pipe_1g2,exceptions,9
+srr_pipe_1g2,hold_slack_ns,0.011212
+srr_pipe_1g2,period_ns,0.833
+srr_pipe_1g2,power_mw,27.0052
+srr_pipe_1g2,setup_slack_ns,0.00589
+srr_pipe_1g2,synth_cells,24500
+srr_pipe_1g2,timed_endpoints,42636
+srr_pipe_1g2,wire_length_um,192375
 srr_pipe_mbist,bench_bist_cycles,11528
 srr_pipe_mbist,bench_cycles,3018
 srr_pipe_mbist,bench_faults_escaped,0
@@ -99,6 +124,33 @@ umber_srr,setup_slack_ns,0.063049
 umber_srr,synth_cells,7360
 umber_srr,timed_endpoints,28713
 umber_srr,wire_length_um,366827
+umber_srr_1g2,bench_bist_cycles,11528
+umber_srr_1g2,bench_cycles,3018
+umber_srr_1g2,bench_faults_escaped,0
+umber_srr_1g2,bench_latency_max_cycles,12
+umber_srr_1g2,bench_latency_min_cycles,12
+umber_srr_1g2,bench_merge_first_toggle_rate,0.064
+umber_srr_1g2,bench_merge_shared_taps,14.67
+umber_srr_1g2,bench_merge_toggle_rate,0.254
+umber_srr_1g2,bench_quads_per_cycle,1
+umber_srr_1g2,bench_trilinear_cycles_per_quad,2
+umber_srr_1g2,bench_updates_per_cycle,0.5
+umber_srr_1g2,bench_virus_end_ns,4286.3
+umber_srr_1g2,bench_virus_start_ns,1784.3
+umber_srr_1g2,cell_area_um2,3069.6
+umber_srr_1g2,core_area_um2,82249.5
+umber_srr_1g2,die_area_um2,84854.3
+umber_srr_1g2,excepted_endpoints,921
+umber_srr_1g2,exceptions,31
+umber_srr_1g2,hold_slack_ns,0.007687
+umber_srr_1g2,latency_spread_cycles,0
+umber_srr_1g2,max_delays_ns,15.666
+umber_srr_1g2,period_ns,0.833
+umber_srr_1g2,power_mw,137.02
+umber_srr_1g2,setup_slack_ns,0.00156
+umber_srr_1g2,synth_cells,7996
+umber_srr_1g2,timed_endpoints,28784
+umber_srr_1g2,wire_length_um,419541
 umber_srr_mbist,bench_bist_cycles,11528
 umber_srr_mbist,bench_cycles,3018
 umber_srr_mbist,bench_faults_escaped,0

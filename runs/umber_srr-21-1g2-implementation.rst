@@ -1,0 +1,170 @@
+umber_srr 21: the 1.2 GHz grade laid out
+========================================
+
+The grade is release 1.2's design laid out anew at a tclk period of 833 ps,
+from synthesis to GDS, in release 1.2's outlines and with its pins, the
+pipe first and the top on the grade pipe's views (``make
+grade-1g2-layouts``, settings in ``grade/1g2/``). This record gives the
+attempts at each level, what closed each class of path from run
+umber_srr-20, and the sign-off of the layouts of commit 11b69bc. A build
+from a clean clone of that commit gave the same final DEFs by checksum
+(pipe ``d9834796``, top ``b65b1097``), in 309 s.
+
+The pipe
+--------
+
+The pipe's core is fixed, and release 1.2 fills 53.74% of it, so the band's
+54.5% leaves 81 um2 of cell area.
+
+.. table:: Attempts at the pipe (router's timer; utilization by ``make check-utilization``)
+
+   ===  ==============================================  ============  ===========  ============
+   Try  Settings                                        Setup (ps)    Hold (ps)    Utilization
+   ===  ==============================================  ============  ===========  ============
+   A    R, L and SL cells; hold repair with BUFx2       +4.8          +11.4        54.71%
+   B    A, and regular-Vt flops alone                   -14.9 (GR)    +10.4 (GR)   overflow
+   C    A, and hold repair with the HB delay cells      +6.8          +11.4        54.24%
+   ===  ==============================================  ============  ===========  ============
+
+Synthesis with the three flavours gave 24,504 cells, 2,006 of them SLVT, and
+the placed pipe met 833 ps with +51.9 ps before the tree. Attempt A closed
+timing but took 2,706 hold buffers, against the 1,563 that release 1.2
+keeps, which is the 103 um2 over release 1.2. A one-corner FF session
+inserted as many as the flow's two-corner session (1,478 against 1,494 at
+the tree), so the corners were not the cause. The worst hold ends before
+repair were the fill and scan inputs, which are timed from the budgets'
+reference register and land 25 ps later at FF. Low-Vt flops took a share
+(attempt B cut the tree stage's hold buffers from 1,667 to 1,494) but cost
+the quad ports setup and overflowed a gcell. HB delay cells (attempt C)
+give a buffer's delay in 0.058 to 0.102 um2, and on the same tree 1,047 of
+them did the work of 1,478 BUFx2. Sign-off of attempt C:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=4646.3 ... power_mw=27.005 period_ns=0.833 setup_slack_ns=0.00589 hold_slack_ns=0.011212
+
+The top
+-------
+
+.. table:: Attempts at the top (router's timer, worst over func and bist; sign-off where run)
+
+   ===  ==============================================================  ==========================================
+   Try  Change                                                          Result
+   ===  ==============================================================  ==========================================
+   A    release 1.2's settings with R, L and SL cells                   global route setup -12.5 ps, hold -8.2 ps
+                                                                        at the update port's registers
+   B    tree buffers without SL                                         setup -20.4 ps
+   C    tree buffers of regular Vt, DC clock gates barred               the update gate's enable -20.6 ps
+   D    C, and the update registers in a region under their pins        enable -6.9 ps, registers +7.4 ps
+   E    D, and three copies of the update gate                          setup +0.0 ps, hold -75.9 ps: the
+                                                                        56 x 16 um region packed the rows
+   F    E with a 26 x 7 um region against the core's edge               one gcell over its tracks
+   G    F moved 5 um south                                              routed; sign-off setup -59.3 ps (bist),
+                                                                        -0.2 ps (func)
+   H    G with the modes read before the extracted wires in the ECO     sign-off setup -1.4 ps (func)
+   I    H with ECO margins of 13 ps setup and 10 ps hold                3,124 hold buffers, worse
+   J    H with 13 ps of ECO setup margin, 5 ps of hold                  sign-off setup +1.6 ps, hold +7.7 ps
+   ===  ==============================================================  ==========================================
+
+The update port binds the top. Its 550 ps budget leaves 253 ps inside the
+block, and the update registers sat 40 to 100 um south of their pins. Their
+clock gate drove 89 registers through a tree of its own, so it was clocked
+about 180 ps ahead of the other registers, and its enable, one gate behind
+``upd_valid``, missed. Three things closed it: the registers and the gate
+in a region under the update pins (``regions``), three copies of the gate
+that drive about 30 registers each alone and are clocked with the rest
+(``clock_gate_clones``), and no DC gates, whose enable setup is 60 to
+107 ps at SS against 34 to 61 ps for the others. Regular-Vt tree buffers
+keep the gated branches balanced across corners: with SL buffers behind a
+gate, the update registers came 20 ps early at SS and 30 ps late at FF,
+which closed their window of setup and hold.
+
+Attempt G showed a flow fault that releases 1.0 to 1.2 share: the routed
+ECO read the extracted wires before it defined the memory test and shift
+scenes, which then had no wires. Its hold repair padded the memory test
+engine's writes into the far store memory (``background[0]`` to
+``g_way[3]...wd_in[84]``, five hold buffers) and sign-off read -59.3 ps.
+With the modes read first (``modes_before_parasitics``, grade only, so that
+the earlier releases keep their layouts), the ECO sees those scenes. The
+router reads the top's input ports up to 12.2 ps too well (run
+umber_srr-20), and the ECO's 13 ps of setup margin closed the last port
+path. A 10 ps hold margin in the ECO (attempt I) took 3,124 buffers and
+left the update registers short of both setup and hold, so hold keeps the
+top's 5 ps and reaches +7.7 ps at sign-off against the aim of 10 ps.
+
+What closed each class
+----------------------
+
+==============  ==============================================================
+Class           Closed by
+==============  ==============================================================
+register        SLVT cells from synthesis and repair: pipe 3,378 of 29,937
+                cells (11.3%), top 4,260 of 25,966 (16.4%), flat die
+                17,772 of 145,714 (12.2%). No sizing beyond the flow's
+                repair, no RTL change.
+memory input    Vt as above; at the top, the ECO's memory test scenes timed
+                with wires.
+engine          As memory input.
+input port      The update port's region, gate copies and plain gates; the
+                ECO's 13 ps setup margin.
+output port     Nothing beyond the flow: sign-off passes them.
+clock arrival   Regular-Vt tree buffers at the top.
+==============  ==============================================================
+
+Sign-off
+--------
+
+The whole runs of the layouts above, with the release bars (``build/signoff/
+*_1g2.full``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL srr_pipe_1g2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record
+   SIGNOFF FAIL umber_srr_1g2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels, record
+
+Every failure but ``record`` is the locked bench's ``reset_apb`` at 833 ps,
+at both levels: at the simulator's 1 ps step the half period rounds to
+417 ps, so tclk runs at 834 ps, and one ``trst_n`` fall lands exactly on
+the tclk edge at 18,243,750 ps where the bench samples ``upd_ready``. The
+design clears ``upd_ready`` in that step through the reset synchronizer's
+asynchronous clear, after the sample. All other tests pass, and at 832 ps,
+which the step holds exactly, all eleven pass. The items are listed in
+``signoff/pending``. ``record`` wanted the rows of ``runs/signoff.csv``,
+written since by a run with ``--record``.
+
+.. table:: The grade against release 1.2 (sign-off figures)
+
+   ===========================  ===============  ===============  ===============  ===============
+   Figure                       Pipe, grade      Pipe, 1.2        Top, grade       Top, 1.2
+   ===========================  ===============  ===============  ===============  ===============
+   setup slack at SS            +5.9 ps          +60.0 ps         +1.6 ps          +75.2 ps
+   hold slack at FF             +11.2 ps         +7.9 ps          +7.7 ps          +7.4 ps
+   power (virus window, TT)     27.01 mW         21.89 mW         137.02 mW        111.55 mW
+   leakage at TT                0.568 mW         0.523 mW         0.579 mW         0.522 mW
+   cell area                    4,646.3 um2      4,592.8 um2      3,069.6 um2      2,890.8 um2
+   utilization (own check)      54.24%           53.74%           -                -
+   IR drop at virus power       0.49% (0.6%)     0.39%            1.38% (1.8%)     1.15%
+   cells R / L / SL             21,156 / 5,403   26,586 / 2,136   20,115 / 1,591   21,936 / 866
+                                / 3,378          / 0              / 4,260          / 0
+   ===========================  ===============  ===============  ===============  ===============
+
+The top's power is the block's, with the four pipes' views. Of the pipe's
+rise of 5.1 mW, the register files' locked figures (1.8 mW each against
+1.5 mW) give 1.2 mW, and the rest is the clock and logic at 1.2 times the
+rate. Of the top's rise of 25.5 mW, its macros give 23.7 mW: the four pipes
+20.5 mW and the store memories' locked figures (4.8 mW each against 4 mW)
+3.2 mW.
+
+Not run or not checked
+----------------------
+
+- The grade has no RTL patch, so no equivalence proof against release 1.2's
+  design beyond sign-off's ``equiv`` and ``rtl`` was needed or run.
+- Coverage and mutants were not measured at 833 ps, because the failing
+  ``reset_apb`` run stops them. They ran on the same RTL at 1.0 ns in
+  release 1.2's sign-off.
+- The flow's hold aim of 10 ps at sign-off was reached at the pipe
+  (+11.2 ps) and not at the top (+7.7 ps).
+- The top's setup margin at sign-off is 1.6 ps.
