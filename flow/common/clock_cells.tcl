@@ -578,7 +578,11 @@ proc hang_macro_clock_pins {freed ports} {
         set memory [$block findInst $name]
         set box [$memory getBBox]
         set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 / $dbu ? -2.0 : 2.0}]
-        set buffer [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $pins \
+        set master [[$nearest getMaster] getName]
+        if {[info exists ::memory_clock_buffer]} {
+            set master $::memory_clock_buffer
+        }
+        set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
             -location [list [expr {$x + $side}] $y] -buffer_name clkbuf_memory -net_name clknet_memory]
         puts [format "clock cells: %s clocked beside %s, %.1f um away" $name [$nearest getName] $distance]
     }

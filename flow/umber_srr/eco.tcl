@@ -35,6 +35,9 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
     repair_hold $eco_hold_margin
+    if {[info exists hold_trade_pins]} {
+        source flow/common/hold_trade.tcl
+    }
     detailed_placement
     global_route -end_incremental
 }

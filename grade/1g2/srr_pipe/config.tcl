@@ -20,3 +20,10 @@ set fixed_pins grade/1g2/pins/srr_pipe.pins
 # Delay cells give a hold buffer's delay in under the area of BUFx2, and the
 # core leaves only 81 um2 for growth.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# clock tree
+# Each register file's clock pins hang on a buffer of the nearest leaf's
+# size. The grade's nearest leaves were BUFx8, which drove the two pins at
+# 107.9 ps at SS against the 100 ps clock-path limit, so the buffer is the
+# strongest of the tree's.
+set memory_clock_buffer BUFx12f_ASAP7_75t_R

@@ -54,7 +54,24 @@ set modes_before_parasitics 1
 
 # ECO margins
 # On release 1.2's routed top the router read input-port paths up to 12 ps
-# better than sign-off at SS (run umber_srr-20), so the ECO keeps 13 ps of
-# setup. A hold margin of 10 ps took 3,124 buffers and left the update
-# port's registers short of both setup and hold, so hold keeps the top's 5 ps.
-set eco_setup_margin 13
+# better than sign-off at SS (run umber_srr-20), and on the grade's top the
+# update port read 12.2 ps better, so the ECO keeps 18 ps of setup. A hold
+# margin of 10 ps took 3,124 buffers and left the update port's registers
+# short of both setup and hold, so hold keeps the top's 5 ps.
+set eco_setup_margin 18
+
+# global route
+# With 5% of the tracks held back, the grade's route left two edges beside
+# a slot gate east of the column over their single track. With none held
+# back every edge stays within its tracks.
+set route_adjustment 0.0
+
+# hold traded for setup at the update port
+# Sign-off read the update port's worst registers 1.8 ps short of setup at
+# SS with 21 to 22 ps of hold at FF, behind three BUFx4 hold buffers. The
+# ECO downsizes such buffers while the router reads at least 3 ps of hold
+# in every mode. On these registers the router read hold 7.9 to 8.8 ps
+# lower than sign-off did at FF in every mode, so 3 ps keeps about 10 ps at
+# sign-off.
+set hold_trade_pins {u_residency_store.update_*/D u_residency_store.u_update_gate.u_gate*/ENA}
+set hold_trade_floor 3
