@@ -292,9 +292,12 @@ bist-miss:
 # own checks of the top's layout
 # Flat timing and skew read the sign-off outputs of both levels: the top's
 # run of slack and electrical, and the pipe's whole run.
+# FLAT_CONSTRAINTS lists the folders, separated by colons, that the checks
+# take each mode's constraints from, the first that holds them.
 FLAT_TOP ?= $(BUILD)/signoff/top.slack
 FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
-FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
+FLAT_CONSTRAINTS ?= constraints
+FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) sta -no_init -exit -threads 4
 TOP_CHECKS := $(CHECKED)/umber_srr/checks
 .PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
 	clock-density-case clock-slew clock-slew-case
@@ -333,6 +336,14 @@ hier-skew:
 hier-skew-case:
 	$(call own_check,skew across the hierarchy,hier_skew.case,FLAT_CORNER=SS FLAT_EXTRA_SDC=tests/cases/hier_skew/late_branch.sdc $(FLAT_RUN) scripts/hier_skew.tcl,fail)
 
+# flat timing and skew of one mode at one corner, such as flat-timing.bist.SS
+flat_mode = FLAT_MODE=$(word 1,$(subst ., ,$(1))) FLAT_CORNER=$(word 2,$(subst ., ,$(1)))
+flat-timing.%:
+	$(call own_check,flat timing,flat_timing.$*,$(call flat_mode,$*) FLAT_REPORTS=$(TOP_CHECKS)/flat/$(word 1,$(subst ., ,$*)) $(FLAT_RUN) scripts/flat_timing.tcl)
+
+hier-skew.%:
+	$(call own_check,skew across the hierarchy,hier_skew.$*,$(call flat_mode,$*) $(FLAT_RUN) scripts/hier_skew.tcl)
+
 # the density check on layouts that only a count across the pipe edges and
 # through the bridge clock mux catches, which must fail
 clock-density-case:
@@ -344,7 +355,8 @@ clock-density-case:
 
 # clock-path slews of the flat top and of the pipe alone, one session for
 # each level, corner and mode
-CLOCK_SLEW_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 2 scripts/check_clock_slew.tcl
+CLOCK_SLEW_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	sta -no_init -exit -threads 2 scripts/check_clock_slew.tcl
 CLOCK_SLEW_RUNS := $(foreach level,umber_srr srr_pipe,$(foreach corner,SS FF,$(foreach mode,func shift bist,clock-slew.$(level).$(corner).$(mode))))
 clock-slew: $(CLOCK_SLEW_RUNS)
 clock-slew.%:

@@ -8,7 +8,17 @@ proc setting {name default} {
 set level [setting SLEW_LEVEL umber_srr]
 set mode [setting SLEW_MODE func]
 set corner $::env(FLAT_CORNER)
-set sdc constraints/$level.$mode.sdc
+
+# take the constraints from the first folder of FLAT_CONSTRAINTS that holds
+# them
+set constraint_folders [split [setting FLAT_CONSTRAINTS constraints] :]
+set sdc [lindex $constraint_folders 0]/$level.$mode.sdc
+foreach folder $constraint_folders {
+    if {[file exists $folder/$level.$mode.sdc]} {
+        set sdc $folder/$level.$mode.sdc
+        break
+    }
+}
 if {![file exists $sdc]} {
     puts "clock_slew: FAIL missing $sdc"
     exit 1

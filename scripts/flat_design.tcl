@@ -5,7 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set top_run $::env(FLAT_TOP)
 set pipe_run $::env(FLAT_PIPE)
 set corner $::env(FLAT_CORNER)
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/umber_srr.func.sdc"}]
+set flat_mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 set extra_sdc [expr {[info exists ::env(FLAT_EXTRA_SDC)] ? $::env(FLAT_EXTRA_SDC) : ""}]
 set pipes {u_pipe0 u_pipe1 u_pipe2 u_pipe3}
 
@@ -16,6 +16,23 @@ proc flat_input {path} {
         exit 1
     }
     return $path
+}
+
+# take the mode's constraints from the first folder of FLAT_CONSTRAINTS that
+# holds them, unless FLAT_SDC names the file
+# A speed grade keeps its own constraints of some modes in a folder of its
+# own and shares the others.
+set constraint_folders [split [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}] :]
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc $::env(FLAT_SDC)
+} else {
+    set sdc [lindex $constraint_folders 0]/umber_srr.$flat_mode.sdc
+    foreach folder $constraint_folders {
+        if {[file exists $folder/umber_srr.$flat_mode.sdc]} {
+            set sdc $folder/umber_srr.$flat_mode.sdc
+            break
+        }
+    }
 }
 
 # read the libraries of the corner
@@ -80,6 +97,7 @@ puts "flat: $listed drivers without parasitics, $unannotated of them on loaded n
 # constraints derate them by 10% either way, as the top's do its store banks.
 set ::clock_tree_built 1
 read_sdc [flat_input $sdc]
+puts "flat: constraints $sdc"
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_128x64]
