@@ -163,15 +163,19 @@ check-floorplan-case:
 # does not measure
 # CHECKED names the layouts and CHECKED_VIEWS the pipe's views that they
 # read: the frozen design's by default, the change's from its own targets.
+# CHECK_LOGS takes the checks' logs and reports, beside the layouts unless
+# it is set.
 CHECKED ?= $(BUILD)
 CHECKED_VIEWS ?= $(VIEWS)
+CHECK_LOGS ?= $(CHECKED)
 check_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
 	$(foreach block,$($(1)_BLACKBOXES),$(CHECKED_VIEWS)/$(block).lef)
 define layout_check
+	@mkdir -p $(CHECK_LOGS)/$(2)
 	CHECK_DEF=$(CHECKED)/$(2)/final.def CHECK_LEFS="$(call check_lefs,$(2))" \
-		openroad -exit -no_init -log $(CHECKED)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
-		|| { grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log; exit 1; }
-	@grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log
+		openroad -exit -no_init -log $(CHECK_LOGS)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
+		|| { grep '^$(1)' $(CHECK_LOGS)/$(2)/check_$(1).log; exit 1; }
+	@grep '^$(1)' $(CHECK_LOGS)/$(2)/check_$(1).log
 endef
 
 .PHONY: check-clock-density-% check-utilization-% check-vt-share-% own-checks-% own-checks-case
@@ -233,7 +237,7 @@ MODELS ?= models
 NETLIST_BENCHES ?= tests/netlist
 srr_pipe_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v
 umber_srr_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v $(MODELS)/fakeram_256x128.v
-NETLIST_CASES := $(CHECKED)/netlist/cases
+NETLIST_CASES := $(CHECK_LOGS)/netlist/cases
 
 # check, level, netlists, memory models, folder, expected result
 netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" NETLIST_BENCHES=$(NETLIST_BENCHES) \
@@ -252,13 +256,13 @@ netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr netlist-sc
 	$(CHECKED)/umber_srr/$(NETLIST_STAGE).odb $(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
 
 netlist-scan-%:
-	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/scan)
+	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/scan)
 
 netlist-reset-%:
-	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/reset)
+	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/reset)
 
 netlist-bist-%:
-	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/bist)
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/bist)
 
 # the same checks with a fault in a copy of the pipe netlist or of a memory model, which must fail
 $(NETLIST_CASES)/srr_pipe.%.v: $(srr_pipe_NETLISTS) tests/cases/netlist_fault.tcl
@@ -298,7 +302,7 @@ FLAT_TOP ?= $(BUILD)/signoff/top.slack
 FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
 FLAT_CONSTRAINTS ?= constraints
 FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) sta -no_init -exit -threads 4
-TOP_CHECKS := $(CHECKED)/umber_srr/checks
+TOP_CHECKS := $(CHECK_LOGS)/umber_srr/checks
 .PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
 	clock-density-case clock-slew clock-slew-case
 
@@ -376,14 +380,16 @@ bumps: $(BUILD)/umber_srr/floorplan.odb
 
 # layout picture of the top for the README and the run records
 runs/srr_pipe.png: $(CHECKED)/srr_pipe/final.odb scripts/picture.tcl
+	@mkdir -p $(CHECK_LOGS)/srr_pipe
 	PICTURE_DEF=$(CHECKED)/srr_pipe/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeregfile_128x64.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECK_LOGS)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
 
 runs/umber_srr.png: $(CHECKED)/umber_srr/final.odb scripts/picture.tcl
+	@mkdir -p $(CHECK_LOGS)/umber_srr
 	PICTURE_DEF=$(CHECKED)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKED_VIEWS)/srr_pipe.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/umber_srr/picture.log scripts/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECK_LOGS)/umber_srr/picture.log scripts/picture.tcl > /dev/null
 
 # IR drop maps of a level from a sign-off run with the ir check, at 1.25
 # times the run's power, on a fixed scale a level so that maps of two runs
