@@ -195,11 +195,19 @@ CLOCK_DENSITY_TOP = CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_CLOCKS="tclk 
 check-clock-density-umber_srr: $(CHECKED)/umber_srr/final.odb $(CHECKED)/srr_pipe/final.odb
 	$(call own_check,clock density,clock_density,$(CLOCK_DENSITY_TOP))
 
+# SLVT share of the flat die, the top's own cells and those of every pipe
+VT_SHARE_FLAT = CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_LEFS="$(call check_lefs,umber_srr)" \
+	CHECK_PIPE_DEF=$(CHECKED)/srr_pipe/final.def CHECK_PIPE_LEFS="$(call check_lefs,srr_pipe)" \
+	openroad -exit -no_init -threads 2 scripts/check_vt_share.tcl
+.PHONY: check-vt-share-flat vt-share-flat-case
+check-vt-share-flat: $(CHECKED)/umber_srr/final.odb $(CHECKED)/srr_pipe/final.odb
+	$(call own_check,SLVT share,vt_share_flat,$(VT_SHARE_FLAT))
+
 # the same checks on layouts that break them, which must fail
 OWN_CHECK_CASES := clock_density:tests/cases/clock_density/crowded.def \
 	utilization:tests/cases/utilization/sparse.def \
 	vt_share:tests/cases/vt_share/slvt.def
-own-checks-case: clock-density-case
+own-checks-case: clock-density-case vt-share-flat-case
 	@mkdir -p $(BUILD)/cases
 	@for case in $(OWN_CHECK_CASES); do \
 		check=$${case%%:*}; def=$${case#*:}; log=$(BUILD)/cases/check_$$check.log; \
@@ -311,10 +319,10 @@ define own_check
 	@mkdir -p $(TOP_CHECKS)
 	@echo "$(1): $(2)"
 	@if $(3) > $(TOP_CHECKS)/$(2).log 2>&1; then \
-		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew|vt_share):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" = fail ]; then echo "$(1) passed a bad input"; exit 1; fi; \
 	else \
-		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew|vt_share):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" != fail ]; then exit 1; fi; \
 		echo "$(1) failed the bad input, as it must"; \
 	fi
@@ -356,6 +364,13 @@ clock-density-case:
 	@for log in $(TOP_CHECKS)/clock_density.straddle.log $(TOP_CHECKS)/clock_density.behind_mux.log; do \
 		grep -q 'FAIL .* squares hold more than' $$log || { echo "clock density failed $$log for another reason"; exit 1; }; \
 	done
+
+# the flat SLVT count on four copies of a pipe whose share the top's own cells
+# bring under the limit once but not four times, which must fail
+vt-share-flat-case:
+	$(call own_check,SLVT share,vt_share_flat.case,CHECK_DEF=tests/cases/vt_share/four_pipes.def CHECK_LEFS=tests/cases/vt_share/slvt_pipe.lef CHECK_PIPE_DEF=tests/cases/vt_share/slvt_pipe.def openroad -exit -no_init scripts/check_vt_share.tcl,fail)
+	@grep -q 'FAIL the flat die over the limit' $(TOP_CHECKS)/vt_share_flat.case.log \
+		|| { echo "the flat SLVT count failed the bad input for another reason"; exit 1; }
 
 # clock-path slews of the flat top and of the pipe alone, one session for
 # each level, corner and mode
