@@ -248,8 +248,10 @@ umber_srr_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v $(MODELS)/fakeram_256x1
 NETLIST_CASES := $(CHECK_LOGS)/netlist/cases
 
 # check, level, netlists, memory models, folder, expected result
+# NETLIST_PLUSARGS go to every run of the benches, such as a period.
+NETLIST_PLUSARGS ?=
 netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" NETLIST_BENCHES=$(NETLIST_BENCHES) \
-	NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
+	NETLIST_PLUSARGS="$(NETLIST_PLUSARGS)" NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
 
 .PHONY: netlist-checks netlist-cases netlist-scan-% netlist-reset-% netlist-bist-%
 netlist-checks: netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-umber_srr netlist-reset-umber_srr \

@@ -13,12 +13,13 @@ cell_models=${CELL_MODELS:?}
 memory_models=${MEMORY_MODELS:-}
 simulator=${NETLIST_SIMULATOR:?}
 benches=${NETLIST_BENCHES:-tests/netlist}
+extra_plusargs=${NETLIST_PLUSARGS:-}
 bench=${level}_tb
 
 start=$SECONDS
 mkdir -p "$out"
 log=$out/$check.log
-echo "netlist_check: $check of $level on $netlists${memory_models:+ with $memory_models}"
+echo "netlist_check: $check of $level on $netlists${memory_models:+ with $memory_models}${extra_plusargs:+, $extra_plusargs}"
 
 # stop at once on a missing input, which is a failure
 for file in $netlists $memory_models $benches/scan_shift.sv $benches/$bench.sv; do
@@ -43,6 +44,7 @@ if [ "$check" = scan ]; then
   }
   plusargs="$plusargs +chains=$out/chains.txt"
 fi
+plusargs="$plusargs $extra_plusargs"
 
 # list the sources
 {
