@@ -415,8 +415,11 @@ IR_LEVEL ?= umber_srr
 IR_RUN ?= $(BUILD)/signoff/$(IR_LEVEL).full
 IR_MAP ?= runs/$(IR_LEVEL)-ir.png
 IR_LABEL ?=
-srr_pipe_IR := --scale-mv 5 --limit-pct 0.5 --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-umber_srr_IR := --scale-mv 20 --limit-pct 1.9 --pipe-def $(CHECKED)/srr_pipe/final.def \
+# each level's limit in percent of the supply, releases 1.0 to 1.2's unless set
+srr_pipe_IR_LIMIT ?= 0.5
+umber_srr_IR_LIMIT ?= 1.9
+srr_pipe_IR := --scale-mv 5 --limit-pct $(srr_pipe_IR_LIMIT) --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+umber_srr_IR := --scale-mv 20 --limit-pct $(umber_srr_IR_LIMIT) --pipe-def $(CHECKED)/srr_pipe/final.def \
 	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(CHECKED_VIEWS)/srr_pipe.lef
 .PHONY: ir-map
 ir-map:
