@@ -124,3 +124,6 @@ grade-1g2-places-case:
 	else \
 		echo "check_places failed the moved pipe, as it must"; \
 	fi
+
+# own checks of the grade
+include $(GRADE_1G2)/checks.mk
