@@ -125,5 +125,6 @@ grade-1g2-places-case:
 		echo "check_places failed the moved pipe, as it must"; \
 	fi
 
-# own checks of the grade
+# own checks and locked testbench of the grade
 include $(GRADE_1G2)/checks.mk
+include $(GRADE_1G2)/bench/bench.mk

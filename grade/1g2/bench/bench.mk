@@ -1,0 +1,31 @@
+# Locked testbench of the 1.2 GHz grade
+
+# The bench runs tclk at 0.832 ns (1.202 GHz), on the 1 ps grid of its
+# precision. At 0.833 ns it takes half periods of 417 ps, so tclk runs at
+# 834 ps, and one trst_n fall of reset_apb lands on the falling edge at which
+# the bench samples upd_ready, a race of one time step that the design's
+# asynchronous clear loses. misses.tsv lists it, and it is run apart at
+# 0.833 ns, where it must fail exactly so.
+GRADE_1G2_BENCH_PERIOD_NS := 0.832
+GRADE_1G2_BENCH := $(GRADE_1G2_CHECKS)/bench
+GRADE_1G2_BENCH_NETLISTS := $(GRADE_1G2_BUILD)/umber_srr/final.v $(GRADE_1G2_BUILD)/srr_pipe/final.v
+grade_1g2_bench = BENCH_SIMULATOR=$(NETLIST_SIMULATOR) BENCH_DESIGN=$(GRADE_1G2_BUILD)/designs/srr_pipe.json \
+	BENCH_PERIOD_NS=$(GRADE_1G2_BENCH_PERIOD_NS) BENCH_MISSES=$(GRADE_1G2)/bench/misses.tsv CELL_MODELS="$(CELL_MODELS)" \
+	MEMORY_MODELS="$(addprefix $(MBIST_SOURCES)/models/,fakeregfile_128x64.v fakeram_256x128.v)" \
+	BENCH_SOURCES="$(addprefix $(MBIST_SOURCES)/tb/,srr_ref_pkg.sv umber_srr_tb.sv)" BENCH_NETLISTS="$(1)" \
+	$(GRADE_1G2)/bench/bench.sh $(2) $(3)
+
+.PHONY: grade-1g2-bench grade-1g2-bench-case
+
+# every test on the patched RTL and on the grade's final netlists, the top's
+# with the pipe's in each pipe, and the listed misses on the RTL
+grade-1g2-bench:
+	@$(call grade_1g2_bench,$(GRADE_1G2_BENCH_NETLISTS),$(GRADE_1G2_BENCH),rtl netlist misses)
+
+# the netlists with the pipe's qout_valid flop never reset, which must fail
+$(GRADE_1G2_BENCH)/cases/srr_pipe.reset.v: $(GRADE_1G2_BUILD)/srr_pipe/final.odb tests/cases/netlist_fault.tcl
+	@mkdir -p $(@D)
+	@tclsh tests/cases/netlist_fault.tcl reset $(GRADE_1G2_BUILD)/srr_pipe/final.v $@
+
+grade-1g2-bench-case: $(GRADE_1G2_BENCH)/cases/srr_pipe.reset.v
+	@$(call grade_1g2_bench,$(GRADE_1G2_BUILD)/umber_srr/final.v $<,$(GRADE_1G2_BENCH)/case,case)
