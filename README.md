@@ -127,6 +127,8 @@ that each one runs. `make` with no target places the pipe.
 | `make recover-checks`, `make recover-buffers`, `make recover-frozen` | the recovery's timing at SS and FF in every mode, its buffers removed and kept by kind, origin and class, and its `frozen` sections |
 | `make recover-causes` | the readings behind the recovery, from the layouts and sign-off runs of releases 1.0 and 1.1 |
 | `make grade-readings` | the readings for the 1.2 GHz grade, from release 1.2's layouts and sign-off runs: its paths with a tclk of 833 ps on sign-off's extraction, and the router's timer against sign-off by endpoint class, in `build/1g2/readings/` |
+| `make grade-1g2-checks` | every own check on the 1.2 GHz grade's layouts in `build/1g2` and its sign-off runs, with the grade's constraints and IR limits and the netlist benches at 0.833 ns, logs in `build/1g2-checks/` (`grade-1g2-pipe-checks` and `grade-1g2-top-checks` run one level, `grade-1g2-checks-case` the checks on bad inputs) |
+| `make grade-1g2-bench` | the locked testbench at the grade's period: its 11 tests on the patched RTL and on the grade's final netlists at 0.832 ns, and the listed miss of `grade/1g2/bench/misses.tsv` at 0.833 ns (`grade-1g2-bench-case` on a netlist with a fault) |
 | `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt to GDS, a whole sign-off run with the release bars of each of the six configurations, and every own check on the layouts of both changes: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures, then the readings of the causes |
 | `make handoff` | the hand-off views of the recovery in `build/recover/handoff/LEVEL/`, of release 1.1 in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, the recovery's against both, and 1.0's and 1.1's against the released views' checksums |
 | `make grade-1g2-handoff` | the hand-off views of the 1.2 GHz grade in `build/1g2/handoff/LEVEL/` (or `GRADE_1G2_HANDOFF`), read from the grade's layouts without building them, with the checks of `make handoff` and both abstracts against release 1.2's |
@@ -137,7 +139,8 @@ that each one runs. `make` with no target places the pipe.
 
 To run an own check on a change's layouts, add its folders:
 `make flat-timing $(make -s print-recover-checked) FLAT_TOP=... FLAT_PIPE=...`
-(or `print-mbist-checked`), as `scripts/signoff.sh` does.
+(or `print-mbist-checked`, or `print-grade-1g2-checked` for the grade), as
+`scripts/signoff.sh` and `grade/1g2/checks.sh` do.
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes. Run records and the table of runs are in
