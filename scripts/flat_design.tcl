@@ -106,3 +106,35 @@ if {$extra_sdc ne ""} {
     read_sdc [flat_input $extra_sdc]
     puts "flat: read $extra_sdc"
 }
+
+# list the register clock pins that a clock reaches without an arrival of
+# the edge that they take
+# Under a mode's case analysis the timer can pass only the falling edge of
+# tclk through a clock gate whose SE input is held high, and the registers
+# behind that gate are then timed by no path. A register that the mode's
+# constants keep from every clock is not listed.
+proc untimed_registers {} {
+    set untimed {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach {edge property} {rise arrival_max_rise fall arrival_max_fall} {
+            foreach pin [all_registers -edge_triggered -${edge}_clock $clock -clock_pins] {
+                if {$name ni [lmap reached [get_property $pin clocks] { get_name $reached }]} {
+                    continue
+                }
+                set arrival [get_property $pin $property]
+                if {[catch {expr {abs($arrival) > 1e20}} infinite] || $infinite} {
+                    lappend untimed [get_full_name $pin]
+                }
+            }
+        }
+    }
+    return [lsort -unique $untimed]
+}
+
+proc report_untimed {untimed} {
+    puts "flat: FAIL [llength $untimed] register clock pins take no arrival of their clock's edge, such as"
+    foreach name [lrange $untimed 0 4] {
+        puts "flat:   $name"
+    }
+}

@@ -31,6 +31,11 @@ if {$unannotated > 0} {
     puts "flat: FAIL $unannotated loaded nets without parasitics"
     incr failures
 }
+set untimed [untimed_registers]
+if {[llength $untimed] > 0} {
+    report_untimed $untimed
+    incr failures
+}
 if {$failures > 0} {
     exit 1
 }

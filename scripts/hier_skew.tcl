@@ -8,8 +8,10 @@ set balance_limit 50.0
 
 # take the clock arrival at every rising-edge register of tclk
 # Each arrival is the middle of its early and late reading, so that the
-# derates do not count as skew.
+# derates do not count as skew. A register without one is counted apart and
+# fails the check.
 set arrivals {}
+set untimed {}
 foreach pin [all_registers -edge_triggered -rise_clock tclk -clock_pins] {
     set name [get_full_name $pin]
     if {"tclk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
@@ -20,6 +22,10 @@ foreach pin [all_registers -edge_triggered -rise_clock tclk -clock_pins] {
     if {$early eq "" || $late eq ""} {
         puts "flat: FAIL no clock arrival at $name"
         exit 1
+    }
+    if {[catch {expr {abs($early) > 1e20 || abs($late) > 1e20}} infinite] || $infinite} {
+        lappend untimed $name
+        continue
     }
     set level top
     regexp {^(u_pipe\d+)/} $name -> level
@@ -87,6 +93,10 @@ foreach pipe $pipes {
 }
 if {$unannotated > 0} {
     puts "flat: FAIL $unannotated loaded nets without parasitics"
+    incr failures
+}
+if {[llength $untimed] > 0} {
+    report_untimed $untimed
     incr failures
 }
 if {$failures > 0} {
