@@ -26,14 +26,12 @@ step() {
 
 grade="$(make -s print-grade-1g2-checked)"
 signoff=build/signoff
-modes="func shift bist"
-corners="SS FF"
 
-# each check of a level on every mode and corner, as make targets
+# each check of a level at both corners in the given modes, as make targets
 runs() {
-  local check=$1 level=${2:-}
+  local check=$1 modes=$2 level=${3:-}
   for mode in $modes; do
-    for corner in $corners; do
+    for corner in SS FF; do
       if [ -n "$level" ]; then
         echo "$check.$level.$corner.$mode"
       else
@@ -49,7 +47,7 @@ for part in "$@"; do
       step pipe-layout make -k own-checks-srr_pipe $grade
       step pipe-netlist make -k netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-bist-srr_pipe $grade
       step pipe-bist-rtl make grade-1g2-pipe-bist-rtl $grade
-      step pipe-clock-slew make -k -j2 $(runs clock-slew srr_pipe) $grade
+      step pipe-clock-slew make -k -j2 $(runs clock-slew "func shift bist" srr_pipe) $grade
       step pipe-ir-map make ir-map IR_LEVEL=srr_pipe IR_RUN=$signoff/srr_pipe_1g2.full \
         IR_MAP=runs/srr_pipe-ir-1g2.png IR_LABEL="1.2 GHz grade" $grade
       step pipe-picture make runs/srr_pipe-1g2.png $grade
@@ -58,12 +56,18 @@ for part in "$@"; do
       step top-layout make -k check-clock-density-umber_srr check-vt-share-umber_srr check-vt-share-flat \
         check-channels $grade
       step top-netlist make -k netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr $grade
-      step flat-timing make -k $(runs flat-timing) $grade
-      step hierarchy-skew make -k $(runs hier-skew) $grade
-      step clock-slew make -k -j2 $(runs clock-slew umber_srr) $grade
+      step flat-timing make -k $(runs flat-timing "func bist") $grade
+      step hierarchy-skew make -k $(runs hier-skew "func bist") $grade
+      step clock-slew make -k -j2 $(runs clock-slew "func shift bist" umber_srr) $grade
       step top-ir-map make ir-map IR_LEVEL=umber_srr IR_RUN=$signoff/umber_srr_1g2.full \
         IR_MAP=runs/umber_srr-ir-1g2.png IR_LABEL="1.2 GHz grade" $grade
       step top-picture make runs/umber_srr-1g2.png $grade
+
+      # In shift the timer passes only tclk's falling edge through the clock
+      # gates, whose SE scan_en holds high, so flat timing and skew fail on
+      # the registers behind them. They run as steps of their own.
+      step flat-timing-shift make -k $(runs flat-timing shift) $grade
+      step hierarchy-skew-shift make -k $(runs hier-skew shift) $grade
       ;;
     cases)
       step own-checks-case make -k own-checks-case check-channels-case $grade
