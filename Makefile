@@ -313,8 +313,8 @@ FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
 FLAT_CONSTRAINTS ?= constraints
 FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) sta -no_init -exit -threads 4
 TOP_CHECKS := $(CHECK_LOGS)/umber_srr/checks
-.PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
-	clock-density-case clock-slew clock-slew-case
+.PHONY: check-channels check-channels-case flat-timing flat-timing-case flat-untimed-case hier-skew hier-skew-case \
+	bumps clock-density-case clock-slew clock-slew-case
 
 # run one check into a log, printing its lines; $(4) = fail makes a pass an error
 define own_check
@@ -342,6 +342,13 @@ flat-timing:
 
 flat-timing-case:
 	$(call own_check,flat timing,flat_timing.case,FLAT_CORNER=SS FLAT_REPORTS=$(TOP_CHECKS)/flat_case FLAT_EXTRA_SDC=tests/cases/flat_timing/tight_setup.sdc $(FLAT_RUN) scripts/flat_timing.tcl,fail)
+
+# flat timing in shift, where the registers behind clock gates take no rising
+# clock arrival, which must fail for that reason
+flat-untimed-case:
+	$(call own_check,flat timing,flat_timing.untimed_case,FLAT_MODE=shift FLAT_CORNER=FF FLAT_REPORTS=$(TOP_CHECKS)/flat_untimed_case $(FLAT_RUN) scripts/flat_timing.tcl,fail)
+	@grep -q 'FAIL .* register clock pins take no arrival' $(TOP_CHECKS)/flat_timing.untimed_case.log \
+		|| { echo "flat timing failed shift for another reason"; exit 1; }
 
 hier-skew:
 	$(call own_check,skew across the hierarchy,hier_skew.SS,FLAT_CORNER=SS $(FLAT_RUN) scripts/hier_skew.tcl)

@@ -73,7 +73,7 @@ for part in "$@"; do
       step own-checks-case make -k own-checks-case check-channels-case $grade
       step netlist-cases make netlist-cases $grade
       step constraints-case make grade-1g2-constraints-case $grade
-      step flat-timing-case make -k flat-timing-case hier-skew-case $grade
+      step flat-timing-case make -k flat-timing-case flat-untimed-case hier-skew-case $grade
       step clock-slew-case make clock-slew-case $grade
       ;;
     *)
