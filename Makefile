@@ -163,15 +163,19 @@ check-floorplan-case:
 # does not measure
 # CHECKED names the layouts and CHECKED_VIEWS the pipe's views that they
 # read: the frozen design's by default, the change's from its own targets.
+# CHECK_LOGS takes the checks' logs and reports, beside the layouts unless
+# it is set.
 CHECKED ?= $(BUILD)
 CHECKED_VIEWS ?= $(VIEWS)
+CHECK_LOGS ?= $(CHECKED)
 check_lefs = $(foreach macro,$($(1)_MACROS),$(PLATFORM)/lef/$(macro).lef) \
 	$(foreach block,$($(1)_BLACKBOXES),$(CHECKED_VIEWS)/$(block).lef)
 define layout_check
+	@mkdir -p $(CHECK_LOGS)/$(2)
 	CHECK_DEF=$(CHECKED)/$(2)/final.def CHECK_LEFS="$(call check_lefs,$(2))" \
-		openroad -exit -no_init -log $(CHECKED)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
-		|| { grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log; exit 1; }
-	@grep '^$(1)' $(CHECKED)/$(2)/check_$(1).log
+		openroad -exit -no_init -log $(CHECK_LOGS)/$(2)/check_$(1).log scripts/check_$(1).tcl > /dev/null \
+		|| { grep '^$(1)' $(CHECK_LOGS)/$(2)/check_$(1).log; exit 1; }
+	@grep '^$(1)' $(CHECK_LOGS)/$(2)/check_$(1).log
 endef
 
 .PHONY: check-clock-density-% check-utilization-% check-vt-share-% own-checks-% own-checks-case
@@ -191,11 +195,19 @@ CLOCK_DENSITY_TOP = CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_CLOCKS="tclk 
 check-clock-density-umber_srr: $(CHECKED)/umber_srr/final.odb $(CHECKED)/srr_pipe/final.odb
 	$(call own_check,clock density,clock_density,$(CLOCK_DENSITY_TOP))
 
+# SLVT share of the flat die, the top's own cells and those of every pipe
+VT_SHARE_FLAT = CHECK_DEF=$(CHECKED)/umber_srr/final.def CHECK_LEFS="$(call check_lefs,umber_srr)" \
+	CHECK_PIPE_DEF=$(CHECKED)/srr_pipe/final.def CHECK_PIPE_LEFS="$(call check_lefs,srr_pipe)" \
+	openroad -exit -no_init -threads 2 scripts/check_vt_share.tcl
+.PHONY: check-vt-share-flat vt-share-flat-case
+check-vt-share-flat: $(CHECKED)/umber_srr/final.odb $(CHECKED)/srr_pipe/final.odb
+	$(call own_check,SLVT share,vt_share_flat,$(VT_SHARE_FLAT))
+
 # the same checks on layouts that break them, which must fail
 OWN_CHECK_CASES := clock_density:tests/cases/clock_density/crowded.def \
 	utilization:tests/cases/utilization/sparse.def \
 	vt_share:tests/cases/vt_share/slvt.def
-own-checks-case: clock-density-case
+own-checks-case: clock-density-case vt-share-flat-case
 	@mkdir -p $(BUILD)/cases
 	@for case in $(OWN_CHECK_CASES); do \
 		check=$${case%%:*}; def=$${case#*:}; log=$(BUILD)/cases/check_$$check.log; \
@@ -233,11 +245,13 @@ MODELS ?= models
 NETLIST_BENCHES ?= tests/netlist
 srr_pipe_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v
 umber_srr_MEMORY_MODELS = $(MODELS)/fakeregfile_128x64.v $(MODELS)/fakeram_256x128.v
-NETLIST_CASES := $(CHECKED)/netlist/cases
+NETLIST_CASES := $(CHECK_LOGS)/netlist/cases
 
 # check, level, netlists, memory models, folder, expected result
+# NETLIST_PLUSARGS go to every run of the benches, such as a period.
+NETLIST_PLUSARGS ?=
 netlist_check = NETLIST_SIMULATOR=$(NETLIST_SIMULATOR) CELL_MODELS="$(CELL_MODELS)" NETLIST_BENCHES=$(NETLIST_BENCHES) \
-	NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
+	NETLIST_PLUSARGS="$(NETLIST_PLUSARGS)" NETLISTS="$(3)" MEMORY_MODELS="$(4)" scripts/netlist_check.sh $(1) $(2) $(5) $(6)
 
 .PHONY: netlist-checks netlist-cases netlist-scan-% netlist-reset-% netlist-bist-%
 netlist-checks: netlist-scan-srr_pipe netlist-reset-srr_pipe netlist-scan-umber_srr netlist-reset-umber_srr \
@@ -252,13 +266,13 @@ netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr netlist-sc
 	$(CHECKED)/umber_srr/$(NETLIST_STAGE).odb $(CHECKED)/srr_pipe/$(NETLIST_STAGE).odb
 
 netlist-scan-%:
-	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/scan)
+	@$(call netlist_check,scan,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/scan)
 
 netlist-reset-%:
-	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/reset)
+	@$(call netlist_check,reset,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/reset)
 
 netlist-bist-%:
-	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECKED)/netlist/$*/bist)
+	@$(call netlist_check,bist,$*,$($*_NETLISTS),$($*_MEMORY_MODELS),$(CHECK_LOGS)/netlist/$*/bist)
 
 # the same checks with a fault in a copy of the pipe netlist or of a memory model, which must fail
 $(NETLIST_CASES)/srr_pipe.%.v: $(srr_pipe_NETLISTS) tests/cases/netlist_fault.tcl
@@ -292,22 +306,25 @@ bist-miss:
 # own checks of the top's layout
 # Flat timing and skew read the sign-off outputs of both levels: the top's
 # run of slack and electrical, and the pipe's whole run.
+# FLAT_CONSTRAINTS lists the folders, separated by colons, that the checks
+# take each mode's constraints from, the first that holds them.
 FLAT_TOP ?= $(BUILD)/signoff/top.slack
 FLAT_PIPE ?= $(BUILD)/signoff/srr_pipe.full
-FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 4
-TOP_CHECKS := $(CHECKED)/umber_srr/checks
-.PHONY: check-channels check-channels-case flat-timing flat-timing-case hier-skew hier-skew-case bumps \
-	clock-density-case clock-slew clock-slew-case
+FLAT_CONSTRAINTS ?= constraints
+FLAT_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) sta -no_init -exit -threads 4
+TOP_CHECKS := $(CHECK_LOGS)/umber_srr/checks
+.PHONY: check-channels check-channels-case flat-timing flat-timing-case flat-untimed-case hier-skew hier-skew-case \
+	bumps clock-density-case clock-slew clock-slew-case
 
 # run one check into a log, printing its lines; $(4) = fail makes a pass an error
 define own_check
 	@mkdir -p $(TOP_CHECKS)
 	@echo "$(1): $(2)"
 	@if $(3) > $(TOP_CHECKS)/$(2).log 2>&1; then \
-		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew|vt_share):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" = fail ]; then echo "$(1) passed a bad input"; exit 1; fi; \
 	else \
-		grep -E '^(check_channels|flat|clock_density|clock_slew):' $(TOP_CHECKS)/$(2).log; \
+		grep -E '^(check_channels|flat|clock_density|clock_slew|vt_share):' $(TOP_CHECKS)/$(2).log; \
 		if [ "$(4)" != fail ]; then exit 1; fi; \
 		echo "$(1) failed the bad input, as it must"; \
 	fi
@@ -326,12 +343,27 @@ flat-timing:
 flat-timing-case:
 	$(call own_check,flat timing,flat_timing.case,FLAT_CORNER=SS FLAT_REPORTS=$(TOP_CHECKS)/flat_case FLAT_EXTRA_SDC=tests/cases/flat_timing/tight_setup.sdc $(FLAT_RUN) scripts/flat_timing.tcl,fail)
 
+# flat timing in shift, where the registers behind clock gates take no rising
+# clock arrival, which must fail for that reason
+flat-untimed-case:
+	$(call own_check,flat timing,flat_timing.untimed_case,FLAT_MODE=shift FLAT_CORNER=FF FLAT_REPORTS=$(TOP_CHECKS)/flat_untimed_case $(FLAT_RUN) scripts/flat_timing.tcl,fail)
+	@grep -q 'FAIL .* register clock pins take no arrival' $(TOP_CHECKS)/flat_timing.untimed_case.log \
+		|| { echo "flat timing failed shift for another reason"; exit 1; }
+
 hier-skew:
 	$(call own_check,skew across the hierarchy,hier_skew.SS,FLAT_CORNER=SS $(FLAT_RUN) scripts/hier_skew.tcl)
 	$(call own_check,skew across the hierarchy,hier_skew.FF,FLAT_CORNER=FF $(FLAT_RUN) scripts/hier_skew.tcl)
 
 hier-skew-case:
 	$(call own_check,skew across the hierarchy,hier_skew.case,FLAT_CORNER=SS FLAT_EXTRA_SDC=tests/cases/hier_skew/late_branch.sdc $(FLAT_RUN) scripts/hier_skew.tcl,fail)
+
+# flat timing and skew of one mode at one corner, such as flat-timing.bist.SS
+flat_mode = FLAT_MODE=$(word 1,$(subst ., ,$(1))) FLAT_CORNER=$(word 2,$(subst ., ,$(1)))
+flat-timing.%:
+	$(call own_check,flat timing,flat_timing.$*,$(call flat_mode,$*) FLAT_REPORTS=$(TOP_CHECKS)/flat/$(word 1,$(subst ., ,$*)) $(FLAT_RUN) scripts/flat_timing.tcl)
+
+hier-skew.%:
+	$(call own_check,skew across the hierarchy,hier_skew.$*,$(call flat_mode,$*) $(FLAT_RUN) scripts/hier_skew.tcl)
 
 # the density check on layouts that only a count across the pipe edges and
 # through the bridge clock mux catches, which must fail
@@ -342,9 +374,17 @@ clock-density-case:
 		grep -q 'FAIL .* squares hold more than' $$log || { echo "clock density failed $$log for another reason"; exit 1; }; \
 	done
 
+# the flat SLVT count on four copies of a pipe whose share the top's own cells
+# bring under the limit once but not four times, which must fail
+vt-share-flat-case:
+	$(call own_check,SLVT share,vt_share_flat.case,CHECK_DEF=tests/cases/vt_share/four_pipes.def CHECK_LEFS=tests/cases/vt_share/slvt_pipe.lef CHECK_PIPE_DEF=tests/cases/vt_share/slvt_pipe.def openroad -exit -no_init scripts/check_vt_share.tcl,fail)
+	@grep -q 'FAIL the flat die over the limit' $(TOP_CHECKS)/vt_share_flat.case.log \
+		|| { echo "the flat SLVT count failed the bad input for another reason"; exit 1; }
+
 # clock-path slews of the flat top and of the pipe alone, one session for
 # each level, corner and mode
-CLOCK_SLEW_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) sta -no_init -exit -threads 2 scripts/check_clock_slew.tcl
+CLOCK_SLEW_RUN = FLAT_TOP=$(FLAT_TOP) FLAT_PIPE=$(FLAT_PIPE) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	sta -no_init -exit -threads 2 scripts/check_clock_slew.tcl
 CLOCK_SLEW_RUNS := $(foreach level,umber_srr srr_pipe,$(foreach corner,SS FF,$(foreach mode,func shift bist,clock-slew.$(level).$(corner).$(mode))))
 clock-slew: $(CLOCK_SLEW_RUNS)
 clock-slew.%:
@@ -364,14 +404,16 @@ bumps: $(BUILD)/umber_srr/floorplan.odb
 
 # layout picture of the top for the README and the run records
 runs/srr_pipe.png: $(CHECKED)/srr_pipe/final.odb scripts/picture.tcl
+	@mkdir -p $(CHECK_LOGS)/srr_pipe
 	PICTURE_DEF=$(CHECKED)/srr_pipe/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeregfile_128x64.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECK_LOGS)/srr_pipe/picture.log scripts/picture.tcl > /dev/null
 
 runs/umber_srr.png: $(CHECKED)/umber_srr/final.odb scripts/picture.tcl
+	@mkdir -p $(CHECK_LOGS)/umber_srr
 	PICTURE_DEF=$(CHECKED)/umber_srr/final.def PICTURE_WIDTH=600 PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(CHECKED_VIEWS)/srr_pipe.lef" \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECKED)/umber_srr/picture.log scripts/picture.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 -log $(CHECK_LOGS)/umber_srr/picture.log scripts/picture.tcl > /dev/null
 
 # IR drop maps of a level from a sign-off run with the ir check, at 1.25
 # times the run's power, on a fixed scale a level so that maps of two runs
@@ -380,8 +422,11 @@ IR_LEVEL ?= umber_srr
 IR_RUN ?= $(BUILD)/signoff/$(IR_LEVEL).full
 IR_MAP ?= runs/$(IR_LEVEL)-ir.png
 IR_LABEL ?=
-srr_pipe_IR := --scale-mv 5 --limit-pct 0.5 --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-umber_srr_IR := --scale-mv 20 --limit-pct 1.9 --pipe-def $(CHECKED)/srr_pipe/final.def \
+# each level's limit in percent of the supply, releases 1.0 to 1.2's unless set
+srr_pipe_IR_LIMIT ?= 0.5
+umber_srr_IR_LIMIT ?= 1.9
+srr_pipe_IR := --scale-mv 5 --limit-pct $(srr_pipe_IR_LIMIT) --lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+umber_srr_IR := --scale-mv 20 --limit-pct $(umber_srr_IR_LIMIT) --pipe-def $(CHECKED)/srr_pipe/final.def \
 	--lef $(PLATFORM)/lef/fakeram_256x128.lef --lef $(CHECKED_VIEWS)/srr_pipe.lef
 .PHONY: ir-map
 ir-map:

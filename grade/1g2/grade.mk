@@ -124,3 +124,7 @@ grade-1g2-places-case:
 	else \
 		echo "check_places failed the moved pipe, as it must"; \
 	fi
+
+# own checks and locked testbench of the grade
+include $(GRADE_1G2)/checks.mk
+include $(GRADE_1G2)/bench/bench.mk
