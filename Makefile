@@ -346,7 +346,7 @@ flat-timing-case:
 # flat timing in shift, where the registers behind clock gates take no rising
 # clock arrival, which must fail for that reason
 flat-untimed-case:
-	$(call own_check,flat timing,flat_timing.untimed_case,FLAT_MODE=shift FLAT_CORNER=FF FLAT_REPORTS=$(TOP_CHECKS)/flat_untimed_case $(FLAT_RUN) scripts/flat_timing.tcl,fail)
+	$(call own_check,flat timing,flat_timing.untimed_case,FLAT_MODE=shift FLAT_FREE_SCAN_ENABLE=0 FLAT_CORNER=FF FLAT_REPORTS=$(TOP_CHECKS)/flat_untimed_case $(FLAT_RUN) scripts/flat_timing.tcl,fail)
 	@grep -q 'FAIL .* register clock pins take no arrival' $(TOP_CHECKS)/flat_timing.untimed_case.log \
 		|| { echo "flat timing failed shift for another reason"; exit 1; }
 

@@ -107,6 +107,17 @@ if {$extra_sdc ne ""} {
     puts "flat: read $extra_sdc"
 }
 
+# leave scan_en free in shift
+# The shift constants hold every clock gate's SE high, and the timer then
+# passes no rising edge through the gates. With scan_en free, as the flow's
+# hold repair times shift, every register takes its clock, and the mode's
+# paths are timed together with the capture paths at the shift period.
+# FLAT_FREE_SCAN_ENABLE=0 keeps the constant.
+if {$flat_mode eq "shift" && (![info exists ::env(FLAT_FREE_SCAN_ENABLE)] || $::env(FLAT_FREE_SCAN_ENABLE))} {
+    unset_case_analysis [get_ports scan_en]
+    puts "flat: scan_en left free in shift"
+}
+
 # list the register clock pins that a clock reaches without an arrival of
 # the edge that they take
 # Under a mode's case analysis the timer can pass only the falling edge of

@@ -63,9 +63,7 @@ for part in "$@"; do
         IR_MAP=runs/umber_srr-ir-1g2.png IR_LABEL="1.2 GHz grade" $grade
       step top-picture make runs/umber_srr-1g2.png $grade
 
-      # In shift the timer passes only tclk's falling edge through the clock
-      # gates, whose SE scan_en holds high, so flat timing and skew fail on
-      # the registers behind them. They run as steps of their own.
+      # Shift is timed with scan_en free (see scripts/flat_design.tcl).
       step flat-timing-shift make -k $(runs flat-timing shift) $grade
       step hierarchy-skew-shift make -k $(runs hier-skew shift) $grade
       ;;
