@@ -80,7 +80,8 @@ side_by_side \
 
 # the placed pipe and its checks
 step function-grade sh -c "make grade-1g2-designs \
-  && signoff run signoff/srr_pipe_1g2.toml --only design,bench --out build/signoff/ci.srr_pipe_1g2.bench"
+  && signoff run signoff/srr_pipe_1g2.toml --only design,bench --out build/signoff/ci.srr_pipe_1g2.bench \
+  && make grade-1g2-bench-rtl"
 
 step flow-srr_pipe make ci-flow
 step own-checks-on-bad-inputs make ci-checks-case check-floorplan-case own-checks-case recover-cases

@@ -150,8 +150,8 @@ layout_step grade-layouts
 step grade-signoff-srr_pipe signoff run signoff/srr_pipe_1g2.toml --release --out build/signoff/srr_pipe_1g2.full
 step grade-signoff-umber_srr signoff run signoff/umber_srr_1g2.toml --release --out build/signoff/umber_srr_1g2.full
 step grade-places make grade-1g2-places grade-1g2-places-case
-step grade-checks make grade-1g2-checks
-step grade-bench make grade-1g2-bench
+step grade-checks make grade-1g2-checks grade-1g2-checks-case
+step grade-bench make grade-1g2-bench grade-1g2-bench-case
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "signoff: $passed passed, $failed failed"

@@ -56,22 +56,22 @@ for part in "$@"; do
       step top-layout make -k check-clock-density-umber_srr check-vt-share-umber_srr check-vt-share-flat \
         check-channels $grade
       step top-netlist make -k netlist-scan-umber_srr netlist-reset-umber_srr netlist-bist-umber_srr $grade
-      step flat-timing make -k $(runs flat-timing "func bist") $grade
-      step hierarchy-skew make -k $(runs hier-skew "func bist") $grade
-      step clock-slew make -k -j2 $(runs clock-slew "func shift bist" umber_srr) $grade
+      step flat-timing make -k -j3 $(runs flat-timing "func bist") $grade
+      step hierarchy-skew make -k -j3 $(runs hier-skew "func bist") $grade
+      step clock-slew make -k -j3 $(runs clock-slew "func shift bist" umber_srr) $grade
       step top-ir-map make ir-map IR_LEVEL=umber_srr IR_RUN=$signoff/umber_srr_1g2.full \
         IR_MAP=runs/umber_srr-ir-1g2.png IR_LABEL="1.2 GHz grade" $grade
       step top-picture make runs/umber_srr-1g2.png $grade
 
       # Shift is timed with scan_en free (see scripts/flat_design.tcl).
-      step flat-timing-shift make -k $(runs flat-timing shift) $grade
-      step hierarchy-skew-shift make -k $(runs hier-skew shift) $grade
+      step flat-timing-shift make -k -j2 $(runs flat-timing shift) $grade
+      step hierarchy-skew-shift make -k -j2 $(runs hier-skew shift) $grade
       ;;
     cases)
       step own-checks-case make -k own-checks-case check-channels-case $grade
       step netlist-cases make netlist-cases $grade
       step constraints-case make grade-1g2-constraints-case $grade
-      step flat-timing-case make -k flat-timing-case flat-untimed-case hier-skew-case $grade
+      step flat-timing-case make -k -j3 flat-timing-case flat-untimed-case hier-skew-case $grade
       step clock-slew-case make clock-slew-case $grade
       ;;
     *)

@@ -15,12 +15,16 @@ grade_1g2_bench = BENCH_SIMULATOR=$(NETLIST_SIMULATOR) BENCH_DESIGN=$(GRADE_1G2_
 	BENCH_SOURCES="$(addprefix $(MBIST_SOURCES)/tb/,srr_ref_pkg.sv umber_srr_tb.sv)" BENCH_NETLISTS="$(1)" \
 	$(GRADE_1G2)/bench/bench.sh $(2) $(3)
 
-.PHONY: grade-1g2-bench grade-1g2-bench-case
+.PHONY: grade-1g2-bench grade-1g2-bench-rtl grade-1g2-bench-case
 
 # every test on the patched RTL and on the grade's final netlists, the top's
 # with the pipe's in each pipe, and the listed misses on the RTL
 grade-1g2-bench:
 	@$(call grade_1g2_bench,$(GRADE_1G2_BENCH_NETLISTS),$(GRADE_1G2_BENCH),rtl netlist misses)
+
+# the RTL alone, with the listed misses, for CI
+grade-1g2-bench-rtl:
+	@$(call grade_1g2_bench,,$(GRADE_1G2_BENCH)/rtl-only,rtl misses)
 
 # the netlists with the pipe's qout_valid flop never reset, which must fail
 $(GRADE_1G2_BENCH)/cases/srr_pipe.reset.v: $(GRADE_1G2_BUILD)/srr_pipe/final.odb tests/cases/netlist_fault.tcl
