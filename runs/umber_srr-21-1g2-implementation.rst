@@ -6,9 +6,9 @@ from synthesis to GDS, in release 1.2's outlines and with its pins, the
 pipe first and the top on the grade pipe's views (``make
 grade-1g2-layouts``, settings in ``grade/1g2/``). This record gives the
 attempts at each level, what closed each class of path from run
-umber_srr-20, and the sign-off of the layouts of commit 11b69bc. A build
-from a clean clone of that commit gave the same final DEFs by checksum
-(pipe ``d9834796``, top ``b65b1097``), in 309 s.
+umber_srr-20, and the sign-off of the grade's final layouts, pipe D and top N (commit
+24d1ddc). A build of attempt C and J from a clean clone gave the same final
+DEFs by checksum, in 309 s.
 
 The pipe
 --------
@@ -24,6 +24,7 @@ The pipe's core is fixed, and release 1.2 fills 53.74% of it, so the band's
    A    R, L and SL cells; hold repair with BUFx2       +4.8          +11.4        54.71%
    B    A, and regular-Vt flops alone                   -14.9 (GR)    +10.4 (GR)   overflow
    C    A, and hold repair with the HB delay cells      +6.8          +11.4        54.24%
+   D    C, and BUFx12f on the register files' clocks    +4.5          +11.8        54.24%
    ===  ==============================================  ============  ===========  ============
 
 Synthesis with the three flavours gave 24,504 cells, 2,006 of them SLVT, and
@@ -37,7 +38,12 @@ reference register and land 25 ps later at FF. Low-Vt flops took a share
 (attempt B cut the tree stage's hold buffers from 1,667 to 1,494) but cost
 the quad ports setup and overflowed a gcell. HB delay cells (attempt C)
 give a buffer's delay in 0.058 to 0.102 um2, and on the same tree 1,047 of
-them did the work of 1,478 BUFx2. Sign-off of attempt C:
+them did the work of 1,478 BUFx2. The own checks then read the clock-path
+transition of the four buffers that carry the register files' clocks at
+107.9 ps at SS, against the 100 ps limit. The flow gives each the size of
+the nearest leaf of the tree, BUFx8 in attempt C (release 1.2's pipe got
+BUFx12f), and attempt D takes BUFx12f (``memory_clock_buffer``). Sign-off of
+attempt C:
 
 .. code-block:: text
 
@@ -66,6 +72,12 @@ The top
    H    G with the modes read before the extracted wires in the ECO     sign-off setup -1.4 ps (func)
    I    H with ECO margins of 13 ps setup and 10 ps hold                3,124 hold buffers, worse
    J    H with 13 ps of ECO setup margin, 5 ps of hold                  sign-off setup +1.6 ps, hold +7.7 ps
+   K    J on pipe D's views                                             two gcell edges over their track
+   L    K routed with no tracks held back                               sign-off setup -1.8 ps at the update
+                                                                        port, hold +10.1 ps
+   M    L with 18 ps of ECO setup margin                                no change: the hold buffers bind
+   N    M, and the update port's BUFx4 hold buffers downsized where     sign-off setup +3.5 ps, hold +10.1 ps
+        the router keeps 3 ps of hold
    ===  ==============================================================  ==========================================
 
 The update port binds the top. Its 550 ps budget leaves 253 ps inside the
@@ -92,7 +104,18 @@ router reads the top's input ports up to 12.2 ps too well (run
 umber_srr-20), and the ECO's 13 ps of setup margin closed the last port
 path. A 10 ps hold margin in the ECO (attempt I) took 3,124 buffers and
 left the update registers short of both setup and hold, so hold keeps the
-top's 5 ps and reaches +7.7 ps at sign-off against the aim of 10 ps.
+top's 5 ps.
+
+Pipe D's views moved the top's placement (K), and global routing, with 5% of
+the tracks held back, left two edges beside a slot gate east of the column
+over their single track. With none held back it routed within the tracks
+(L, ``route_adjustment 0``). Sign-off then read six update registers up to
+1.8 ps short, each behind three BUFx4 hold buffers, with 18 to 22 ps of hold
+at FF in every mode, where the router read 7.9 to 8.8 ps less. A larger ECO
+margin changed nothing (M), since hold bound the repair. The ECO now
+downsizes such hold buffers to BUFx2 while the router keeps 3 ps of hold
+(``hold_trade``, 26 buffers), and sign-off reads +3.5 ps of setup and
++10.1 ps of hold (N).
 
 What closed each class
 ----------------------
