@@ -123,15 +123,16 @@ What closed each class
 ==============  ==============================================================
 Class           Closed by
 ==============  ==============================================================
-register        SLVT cells from synthesis and repair: pipe 3,378 of 29,937
-                cells (11.3%), top 4,260 of 25,966 (16.4%), flat die
-                17,772 of 145,714 (12.2%). No sizing beyond the flow's
+register        SLVT cells from synthesis and repair: pipe 2,350 of 29,829
+                cells (7.9%), top 3,756 of 24,536 (15.3%), flat die
+                13,156 of 143,852 (9.1%). No sizing beyond the flow's
                 repair, no RTL change.
 memory input    Vt as above; at the top, the ECO's memory test scenes timed
                 with wires.
 engine          As memory input.
 input port      The update port's region, gate copies and plain gates; the
-                ECO's 13 ps setup margin.
+                ECO's 18 ps setup margin and its hold buffers downsized
+                where hold allows.
 output port     Nothing beyond the flow: sign-off passes them.
 clock arrival   Regular-Vt tree buffers at the top.
 ==============  ==============================================================
@@ -139,46 +140,48 @@ clock arrival   Regular-Vt tree buffers at the top.
 Sign-off
 --------
 
-The whole runs of the layouts above, with the release bars (``build/signoff/
-*_1g2.full``):
+The whole runs of the final layouts, with ``--record``, which writes the
+figures of ``runs/signoff.csv`` and cannot be combined with the release
+bars (``build/signoff/*_1g2.full``):
 
 .. code-block:: text
 
-   SIGNOFF FAIL srr_pipe_1g2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record
-   SIGNOFF FAIL umber_srr_1g2 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, levels, record
+   SIGNOFF OPEN srr_pipe_1g2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN umber_srr_1g2 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
 
-Every failure but ``record`` is the locked bench's ``reset_apb`` at 833 ps,
-at both levels: at the simulator's 1 ps step the half period rounds to
-417 ps, so tclk runs at 834 ps, and one ``trst_n`` fall lands exactly on
-the tclk edge at 18,243,750 ps where the bench samples ``upd_ready``. The
-design clears ``upd_ready`` in that step through the reset synchronizer's
-asynchronous clear, after the sample. All other tests pass, and at 832 ps,
-which the step holds exactly, all eleven pass. The items are listed in
-``signoff/pending``. ``record`` wanted the rows of ``runs/signoff.csv``,
-written since by a run with ``--record``.
+Every open item is the locked bench's ``reset_apb`` at 833 ps, at both
+levels (``levels`` at the top reads the pipe's open run): at the
+simulator's 1 ps step the half period rounds to 417 ps, so tclk runs at
+834 ps, and one ``trst_n`` fall lands exactly on the tclk edge at
+18,243,750 ps where the bench samples ``upd_ready``. The design clears
+``upd_ready`` in that step through the reset synchronizer's asynchronous
+clear, after the sample. All other tests pass, and at 832 ps, which the step
+holds exactly, all eleven pass on the RTL and on both levels' netlists
+(``make grade-1g2-bench``). The items are listed in ``signoff/pending``.
 
 .. table:: The grade against release 1.2 (sign-off figures)
 
    ===========================  ===============  ===============  ===============  ===============
    Figure                       Pipe, grade      Pipe, 1.2        Top, grade       Top, 1.2
    ===========================  ===============  ===============  ===============  ===============
-   setup slack at SS            +5.9 ps          +60.0 ps         +1.6 ps          +75.2 ps
-   hold slack at FF             +11.2 ps         +7.9 ps          +7.7 ps          +7.4 ps
-   power (virus window, TT)     27.01 mW         21.89 mW         137.02 mW        111.55 mW
-   leakage at TT                0.568 mW         0.523 mW         0.579 mW         0.522 mW
-   cell area                    4,646.3 um2      4,592.8 um2      3,069.6 um2      2,890.8 um2
-   utilization (own check)      54.24%           53.74%           -                -
-   IR drop at virus power       0.49% (0.6%)     0.39%            1.38% (1.8%)     1.15%
-   cells R / L / SL             21,156 / 5,403   26,586 / 2,136   20,115 / 1,591   21,936 / 866
-                                / 3,378          / 0              / 4,260          / 0
+   setup slack at SS            +5.4 ps          +60.0 ps         +3.5 ps          +75.2 ps
+   hold slack at FF             +11.7 ps         +7.9 ps          +10.1 ps         +7.4 ps
+   power (virus window, TT)     26.94 mW         21.89 mW         136.15 mW        111.55 mW
+   leakage at TT                0.557 mW         0.523 mW         0.582 mW         0.522 mW
+   cell area                    4,635.0 um2      4,592.8 um2      2,955.5 um2      2,890.8 um2
+   utilization (own check)      54.13%           53.74%           -                -
+   IR drop at virus power       0.45% (0.6%)     0.39%            1.34% (1.8%)     1.15%
+   cells R / L / SL             21,927 / 5,552   26,586 / 2,136   18,833 / 1,947   21,936 / 866
+                                / 2,350          / 0              / 3,756          / 0
    ===========================  ===============  ===============  ===============  ===============
 
+On the flat die 13,156 of 143,852 cells are SLVT (9.1%).
+
 The top's power is the block's, with the four pipes' views. Of the pipe's
-rise of 5.1 mW, the register files' locked figures (1.8 mW each against
+rise of 5.0 mW, the register files' locked figures (1.8 mW each against
 1.5 mW) give 1.2 mW, and the rest is the clock and logic at 1.2 times the
-rate. Of the top's rise of 25.5 mW, its macros give 23.7 mW: the four pipes
-20.5 mW and the store memories' locked figures (4.8 mW each against 4 mW)
-3.2 mW.
+rate. Of the top's rise of 24.6 mW, the four pipes give 20.2 mW and the
+store memories' locked figures (4.8 mW each against 4 mW) 3.2 mW.
 
 Not run or not checked
 ----------------------
@@ -188,6 +191,6 @@ Not run or not checked
 - Coverage and mutants were not measured at 833 ps, because the failing
   ``reset_apb`` run stops them. They ran on the same RTL at 1.0 ns in
   release 1.2's sign-off.
-- The flow's hold aim of 10 ps at sign-off was reached at the pipe
-  (+11.2 ps) and not at the top (+7.7 ps).
-- The top's setup margin at sign-off is 1.6 ps.
+- The flow's hold aim of 10 ps at sign-off was reached at both levels
+  (pipe +11.7 ps, top +10.1 ps).
+- The top's setup margin at sign-off is 3.5 ps, on the update port.
