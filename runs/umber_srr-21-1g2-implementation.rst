@@ -117,6 +117,38 @@ downsizes such hold buffers to BUFx2 while the router keeps 3 ps of hold
 (``hold_trade``, 26 buffers), and sign-off reads +3.5 ps of setup and
 +10.1 ps of hold (N).
 
+Trials after the closing commit
+-------------------------------
+
+The grade's own checks on the layouts of commit 8232420 found two misses at
+the top that sign-off does not judge: flat timing at SS reads the update
+port 1.9 ps (func) and 2.5 ps (bist) short, and the clock-path transition at
+the cells of one fill channel's gated tree is 110.7 ps at SS and 108.8 ps at
+FF, against the 100 ps limit. Flat timing counts the port budgets from a
+pipe register about 6 ps later than the top's own reference on the pipes'
+views. The transition is on a net inside the gated tree
+(``clknet_1_0_0__03317_`` into ``clkbuf_2_3_0__03317_``), since the tree
+builder is given a slew aim for the register tree alone. Trials in a scratch
+build, from the closing commit's placement, none of them kept:
+
+===  =================================================  =====================  =====================  ===================
+Try  Change                                             Sign-off (top)         Flat setup at SS       Clock-path slew SS
+===  =================================================  =====================  =====================  ===================
+O    every gate with a tree of its own moved amid its   -                      router -1.2 ps at      -
+     tree                                                                      the update port
+P    the four fill channel gates alone moved amid       setup +3.3 ps,         -6.7 ps (update port)  110.3 ps
+     their trees                                        hold +7.1 ps
+Q    the gated trees built with the register tree's     setup +0.6 ps,         -16.7 ps (update       79.8 ps (FF 70.0)
+     50 ps slew aim                                     hold +8.9 ps           port)
+===  =================================================  =====================  =====================  ===================
+
+Trial Q cures the transition, and each trial moves the update port in flat
+timing, since the port's registers keep between hold at FF and setup at SS
+a window of about 13 ps at sign-off (+3.5 ps of setup and +10.1 ps of hold
+at 8232420), and each new tree moves the flat reference register. Closing
+the flat reading needs a wider window at the update port, which the layout
+has not given in the attempts above.
+
 What closed each class
 ----------------------
 

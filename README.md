@@ -261,11 +261,14 @@ Known limitations:
   window: its hold buffers keep hold at FF, and the ECO gave back all the
   setup that hold allowed in the router's reading.
 - The clock-path transition at one fill channel's gated tree is 110.7 ps at
-  SS and 108.8 ps at FF against the 100 ps limit, on the bare wire from the
-  gate, which stands beside its enable logic in the column, to its tree in
-  the channel. Moving the gates with a tree amid their trees cured the wire
-  in a trial layout but moved the update port to -1.2 ps in the router, and
-  was not kept.
+  SS and 108.8 ps at FF against the 100 ps limit, on a net inside the tree,
+  since the tree builder is given a slew aim for the register tree alone. A
+  trial that gave the gated trees the same 50 ps aim brought the worst
+  transition to 79.8 ps at SS, but moved flat timing of the update port to
+  -16.7 ps, and was not kept (run umber_srr-21).
+- The update port's registers keep a window of about 13 ps between hold at
+  FF and setup at SS at sign-off, so each change of the top's trees moves
+  them in flat timing. Widening it is the next step for both misses above.
 - The top's setup margin at sign-off is 3.5 ps, on the update port.
 - Mutants and coverage were not run at 833 ps (the bench race above); they
   ran on the same RTL at 1.0 ns in release 1.2's sign-off.
