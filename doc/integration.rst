@@ -485,13 +485,13 @@ stands.
    =======  ===================  =========================
    Corner   Grade, setup / hold  Release 1.2, setup / hold
    =======  ===================  =========================
-   slow     2.18 / 1.46 ps       1.87 / 1.31 ps
-   typical  1.56 / 1.14 ps       1.39 / 1.08 ps
-   fast     1.22 / 0.87 ps       1.11 / 0.92 ps
+   slow     1.98 / 1.50 ps       1.87 / 1.31 ps
+   typical  1.60 / 1.17 ps       1.39 / 1.08 ps
+   fast     1.21 / 0.86 ps       1.11 / 0.92 ps
    =======  ===================  =========================
 
-The grade's figures are from ``make grade-1g2-handoff`` and release 1.2's
-from its own tables of run umber_srr-19.
+The grade's figures are from ``make grade-1g2-handoff`` in run
+umber_srr-22 and release 1.2's from its own tables of run umber_srr-19.
 
 .. table:: Power over the virus window at the typical corner
 

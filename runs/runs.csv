@@ -47,3 +47,5 @@ srr_pipe_mbist,19-release-1.2-recovery,signoff,0.0399,0.0,0.0098,0,0,4651.4,ca8d
 umber_srr_mbist,19-release-1.2-recovery,signoff,0.0770,0.0,0.0124,0,0,3132.6,ca8d264
 srr_pipe_recover,19-release-1.2-recovery,signoff,0.0600,0.0,0.0079,0,0,4592.8,ca8d264
 umber_srr_recover,19-release-1.2-recovery,signoff,0.0752,0.0,0.0074,0,0,2890.8,ca8d264
+srr_pipe_1g2,22-release-1.3-grade,signoff,0.0054,0.0,0.0117,0,0,4635.0,8232420
+umber_srr_1g2,22-release-1.3-grade,signoff,0.0035,0.0,0.0101,0,0,2955.5,8232420

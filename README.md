@@ -26,7 +26,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 Release 1.3, the 1.2 GHz grade, is commit 8232420 and is not signed off.
 The closing run, one `make signoff` from a clean checkout of 8232420 into an
-empty `build/`
+empty `build/` (42 of 45 steps passed, 2 hours 30 minutes)
 ([runs/umber_srr-22-release-1.3-grade.rst](runs/umber_srr-22-release-1.3-grade.rst)),
 signed off releases 1.0 to 1.2's six configurations again with the release
 bars and built those releases equal to theirs file for file. Both grade
@@ -186,6 +186,8 @@ handoff handoff-cases grade-1g2-handoff-cases`. The readings behind it are in
 [runs/umber_srr-20-1g2-readings.rst](runs/umber_srr-20-1g2-readings.rst) and
 its layouts in
 [runs/umber_srr-21-1g2-implementation.rst](runs/umber_srr-21-1g2-implementation.rst).
+
+![Routed umber_srr of the 1.2 GHz grade](runs/umber_srr-1g2.png)
 
 The grade is release 1.2's design, release 1.0's RTL with the memory test
 change's patch, synthesized and laid out anew for a tclk of 833 ps in the
