@@ -36,8 +36,8 @@ loses a race of one time step at 833 ps (see Release 1.3); every other
 check of theirs passes. Of the grade's own checks, flat timing at SS reads
 the update port 2.5 ps short, and one fill channel's gated tree has a
 clock-path transition of 110.7 ps against 100 ps; the others pass. CI
-passed 17 of 17 steps in 1,112 s on a clean clone of 24d1ddc, whose CI
-steps are those of 8232420, beside two sign-off runs.
+passed 17 of 17 steps with an empty HOME in 680 s on a clean clone of
+4ccc50b, whose CI steps are those of 8232420.
 
 Release 1.2 is commit ca8d264 and is signed off. It is the ECO `recover`
 in [eco/recover/](eco/recover/README.rst), on release 1.1's routed
