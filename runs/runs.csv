@@ -49,3 +49,7 @@ srr_pipe_recover,19-release-1.2-recovery,signoff,0.0600,0.0,0.0079,0,0,4592.8,ca
 umber_srr_recover,19-release-1.2-recovery,signoff,0.0752,0.0,0.0074,0,0,2890.8,ca8d264
 srr_pipe_1g2,22-release-1.3-grade,signoff,0.0054,0.0,0.0117,0,0,4635.0,8232420
 umber_srr_1g2,22-release-1.3-grade,signoff,0.0035,0.0,0.0101,0,0,2955.5,8232420
+srr_pipe_1g2,20-1g2-readings,release-1.2-at-833ps,-0.1070,,0.0079,,,4592.8,d7de40b
+umber_srr_1g2,20-1g2-readings,release-1.2-at-833ps,-0.0918,,0.0074,,,2890.8,d7de40b
+srr_pipe_1g2,21-1g2-implementation,signoff,0.0054,0.0,0.0117,0,0,4635.0,8232420
+umber_srr_1g2,21-1g2-implementation,signoff,0.0035,0.0,0.0101,0,0,2955.5,8232420
