@@ -18,6 +18,12 @@ file delete $congestion
 global_route -allow_congestion -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
+# move the drivers of clock tree nets whose transition is over the settings'
+# aim amid their sinks
+if {[info exists clock_slew_aim]} {
+    source flow/common/clock_slew_mend.tcl
+}
+
 # repair on the routed wires in every mode
 global_route -start_incremental
 repair_design

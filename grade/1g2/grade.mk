@@ -15,7 +15,8 @@ GRADE_1G2_SETTINGS := VT_FLAVOURS="R L SL" \
 	umber_srr_SDC=$(GRADE_1G2)/constraints/umber_srr.func.sdc \
 	srr_pipe_FLOW_INPUTS="$(GRADE_1G2)/srr_pipe/config.tcl $(GRADE_1G2)/pins/srr_pipe.pins flow/common/fixed_pins.tcl" \
 	umber_srr_FLOW_INPUTS="$(GRADE_1G2)/umber_srr/config.tcl $(GRADE_1G2)/pins/umber_srr.pins flow/common/fixed_pins.tcl \
-		$(GRADE_1G2)/constraints/umber_srr.bist.sdc constraints/umber_srr.shift.sdc flow/umber_srr/modes.tcl"
+		$(GRADE_1G2)/constraints/umber_srr.bist.sdc constraints/umber_srr.shift.sdc flow/umber_srr/modes.tcl \
+		flow/common/regions.tcl flow/common/clock_gate_clones.tcl flow/common/clock_slew_mend.tcl flow/common/clock_cells.tcl flow/common/hold_trade.tcl"
 grade_1g2_make = FLOW_GRADE=$(GRADE_1G2) $(MAKE) --no-print-directory BUILD=$(GRADE_1G2_BUILD) \
 	VIEWS=$(GRADE_1G2_VIEWS) CHECKED=$(GRADE_1G2_BUILD) CHECKED_VIEWS=$(GRADE_1G2_VIEWS) $(GRADE_1G2_SETTINGS)
 

@@ -69,9 +69,26 @@ set route_adjustment 0.0
 # hold traded for setup at the update port
 # Sign-off read the update port's worst registers 1.8 ps short of setup at
 # SS with 21 to 22 ps of hold at FF, behind three BUFx4 hold buffers. The
-# ECO downsizes such buffers while the router reads at least 3 ps of hold
+# ECO speeds up such buffers while the router reads at least 0 ps of hold
 # in every mode. On these registers the router read hold 7.9 to 8.8 ps
-# lower than sign-off did at FF in every mode, so 3 ps keeps about 10 ps at
-# sign-off.
+# lower than sign-off did at FF in every mode, so the floor keeps about
+# 8 ps at sign-off. Flat timing reads their hold about 9 ps higher still,
+# since the flat die's port reference, a pipe register, comes later at FF
+# too (run umber_srr-22: 21.5 ps flat against 12.3 ps at sign-off).
 set hold_trade_pins {u_residency_store.update_*/D u_residency_store.u_update_gate.u_gate*/ENA}
-set hold_trade_floor 3
+set hold_trade_floor 0
+# That reference comes about 6 ps later at SS too, so flat timing read the
+# update port 1.9 to 2.5 ps short where sign-off read +3.5 ps (run
+# umber_srr-22). The trade aims 6 ps above the ECO's setup margin, and
+# besides the x2 step it takes low and then super-low Vt buffers, which give
+# more setup at SS for the hold that they take at FF.
+set hold_trade_margin 24
+set hold_trade_flavours {R L SL}
+
+# clock trees
+# The tree builder's slew aim reaches the register tree alone. On the global
+# route, a tree net over 90 ps at its sinks has its driver moved amid them,
+# or, where their middle lies in a pipe, a copy of the driver takes the far
+# side (one gated tree's net in fill channel 0 ran round pipe 0 and routed
+# at 107 ps against the 100 ps clock-path limit, in run umber_srr-22).
+set clock_slew_aim 90
