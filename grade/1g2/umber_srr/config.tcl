@@ -69,14 +69,17 @@ set route_adjustment 0.0
 # hold traded for setup at the update port
 # Sign-off read the update port's worst registers 1.8 ps short of setup at
 # SS with 21 to 22 ps of hold at FF, behind three BUFx4 hold buffers. The
-# ECO speeds up such buffers while the router reads at least 0 ps of hold
+# ECO speeds up such buffers while the router reads at least 2 ps of hold
 # in every mode. On these registers the router read hold 7.9 to 8.8 ps
-# lower than sign-off did at FF in every mode, so the floor keeps about
-# 8 ps at sign-off. Flat timing reads their hold about 9 ps higher still,
-# since the flat die's port reference, a pipe register, comes later at FF
-# too (run umber_srr-22: 21.5 ps flat against 12.3 ps at sign-off).
+# lower than sign-off did at FF in every mode; with floors of 0, 1 and 2 ps
+# sign-off read 9.34, 9.34 and 9.73 ps of hold there. With 3 ps, in a trial
+# whose x4 buffers could not yet take a faster flavour, flat timing read
+# the update port 0.15 ps short (bist). Flat timing reads their hold about 9 ps
+# higher than sign-off, since the flat die's port reference, a pipe
+# register, comes later at FF too (run umber_srr-22: 21.5 ps flat against
+# 12.3 ps at sign-off).
 set hold_trade_pins {u_residency_store.update_*/D u_residency_store.u_update_gate.u_gate*/ENA}
-set hold_trade_floor 0
+set hold_trade_floor 2
 # That reference comes about 6 ps later at SS too, so flat timing read the
 # update port 1.9 to 2.5 ps short where sign-off read +3.5 ps (run
 # umber_srr-22). The trade aims 6 ps above the ECO's setup margin, and
