@@ -1,12 +1,13 @@
 # Locked testbench of the 1.2 GHz grade
 
-# The bench runs tclk at 0.832 ns (1.202 GHz), on the 1 ps grid of its
-# precision. At 0.833 ns it takes half periods of 417 ps, so tclk runs at
-# 834 ps, and one trst_n fall of reset_apb lands on the falling edge at which
-# the bench samples upd_ready, a race of one time step that the design's
-# asynchronous clear loses. misses.tsv lists it, and it is run apart at
-# 0.833 ns, where it must fail exactly so.
-GRADE_1G2_BENCH_PERIOD_NS := 0.832
+# The bench runs tclk at the grade's 0.833 ns, in the time scale that the
+# grade's design files give it, 1 ns with a precision of 100 fs: at its own
+# precision of 1 ps the half period rounds to 417 ps, tclk runs at 834 ps,
+# and one trst_n fall of reset_apb lands on the falling edge at which the
+# bench samples upd_ready, a race of one time step that the design's
+# asynchronous clear loses. misses.tsv lists the tests that must fail, each
+# at its period, where it must fail exactly so; it lists none.
+GRADE_1G2_BENCH_PERIOD_NS := 0.833
 GRADE_1G2_BENCH := $(GRADE_1G2_CHECKS)/bench
 GRADE_1G2_BENCH_NETLISTS := $(GRADE_1G2_BUILD)/umber_srr/final.v $(GRADE_1G2_BUILD)/srr_pipe/final.v
 grade_1g2_bench = BENCH_SIMULATOR=$(NETLIST_SIMULATOR) BENCH_DESIGN=$(GRADE_1G2_BUILD)/designs/srr_pipe.json \

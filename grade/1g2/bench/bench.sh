@@ -41,6 +41,10 @@ need() {
 
 need "$design" "$misses" || exit 1
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+# the bench's time scale, where the design gives one, for every module
+NETLIST_TIMESCALE=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("timescale", ""))' "$design")
+export NETLIST_TIMESCALE
+[ -n "$NETLIST_TIMESCALE" ] && echo "bench: time scale $NETLIST_TIMESCALE"
 tests=$(python3 -c '
 import json, sys
 for plusarg in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
