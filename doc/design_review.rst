@@ -258,12 +258,35 @@ reason for none, and the test or run that covers it.
        check-channels`` on the grade's top; ``make grade-1g2-handoff``
        (abstracts against release 1.2's)
    * - G5
-     - At 833 ps the simulator's 1 ps step rounds tclk's half period to
-       417 ps, and in the locked bench's ``reset_apb`` one ``trst_n`` fall
-       lands on the tclk edge at which the bench samples ``upd_ready``.
-       The design clears ``upd_ready`` in that step, after the sample.
+     - At 833 ps the bench's own 1 ps precision rounds tclk's half period
+       to 417 ps, so tclk runs at 834 ps, and in the locked bench's
+       ``reset_apb`` one ``trst_n`` fall lands on the tclk edge at which the
+       bench samples ``upd_ready``. The design clears ``upd_ready`` in that
+       step, after the sample.
      - medium
-     - None in the design, which behaves as specified. The items are open
-       in the sign-off of the grade, and every test of the bench runs at
-       832 ps, which the 1 ps step holds exactly.
-     - Grade sign-off ``bench`` (open); ``make grade-1g2-bench``
+     - None in the design, which behaves as specified. The grade's design
+       files give the bench a precision of 100 fs, at which tclk runs at
+       833 ps exactly and every test passes; at 1 ps ``reset_apb`` still
+       fails as before.
+     - Grade sign-off ``bench``, ``gatesim``, ``coverage`` and
+       ``mutants``; ``make grade-1g2-bench``
+   * - G6
+     - Flat timing counts the top's port budgets from the flat die's mean
+       clock arrival, among the pipes' registers, which come later than the
+       top's own reference on the pipes' views: the update port could pass
+       sign-off and miss flat timing.
+     - medium
+     - The routed ECO's trade at the update port aims 6 ps above the ECO's
+       setup margin, with faster Vt flavours on its hold buffers, which
+       give more setup at SS for the hold they take at FF.
+     - ``make grade-1g2-checks`` (flat timing at SS in func and bist);
+       grade sign-off ``slack``
+   * - G7
+     - The tree builder gives the gated trees no slew aim, so a tree net
+       that runs round a pipe can pass the 100 ps clock-path limit.
+     - medium
+     - On the global route, a tree net over 90 ps at its sinks has its
+       driver moved amid them, or split with a copy of the driver where
+       their middle lies in a pipe.
+     - ``make grade-1g2-checks`` (clock-path transition in every mode at
+       SS and FF); the flow's route report of slew

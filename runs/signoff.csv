@@ -34,8 +34,8 @@ srr_pipe_1g2,bench_merge_toggle_rate,0.254
 srr_pipe_1g2,bench_quads_per_cycle,1
 srr_pipe_1g2,bench_trilinear_cycles_per_quad,2
 srr_pipe_1g2,bench_updates_per_cycle,0.5
-srr_pipe_1g2,bench_virus_end_ns,4286.3
-srr_pipe_1g2,bench_virus_start_ns,1784.3
+srr_pipe_1g2,bench_virus_end_ns,4282
+srr_pipe_1g2,bench_virus_start_ns,1783
 srr_pipe_1g2,cell_area_um2,4635.01
 srr_pipe_1g2,core_area_um2,10638
 srr_pipe_1g2,die_area_um2,11100.6
@@ -43,7 +43,7 @@ srr_pipe_1g2,excepted_endpoints,0
 srr_pipe_1g2,exceptions,9
 srr_pipe_1g2,hold_slack_ns,0.01165
 srr_pipe_1g2,period_ns,0.833
-srr_pipe_1g2,power_mw,26.9361
+srr_pipe_1g2,power_mw,26.9591
 srr_pipe_1g2,setup_slack_ns,0.005382
 srr_pipe_1g2,synth_cells,24500
 srr_pipe_1g2,timed_endpoints,42636
@@ -135,22 +135,22 @@ umber_srr_1g2,bench_merge_toggle_rate,0.254
 umber_srr_1g2,bench_quads_per_cycle,1
 umber_srr_1g2,bench_trilinear_cycles_per_quad,2
 umber_srr_1g2,bench_updates_per_cycle,0.5
-umber_srr_1g2,bench_virus_end_ns,4286.3
-umber_srr_1g2,bench_virus_start_ns,1784.3
-umber_srr_1g2,cell_area_um2,2955.5
+umber_srr_1g2,bench_virus_end_ns,4282
+umber_srr_1g2,bench_virus_start_ns,1783
+umber_srr_1g2,cell_area_um2,2937.39
 umber_srr_1g2,core_area_um2,82249.5
 umber_srr_1g2,die_area_um2,84854.3
 umber_srr_1g2,excepted_endpoints,921
 umber_srr_1g2,exceptions,31
-umber_srr_1g2,hold_slack_ns,0.010138
+umber_srr_1g2,hold_slack_ns,0.009726
 umber_srr_1g2,latency_spread_cycles,0
 umber_srr_1g2,max_delays_ns,15.666
 umber_srr_1g2,period_ns,0.833
-umber_srr_1g2,power_mw,136.155
-umber_srr_1g2,setup_slack_ns,0.003496
+umber_srr_1g2,power_mw,136.191
+umber_srr_1g2,setup_slack_ns,0.011032
 umber_srr_1g2,synth_cells,7996
 umber_srr_1g2,timed_endpoints,28784
-umber_srr_1g2,wire_length_um,415531
+umber_srr_1g2,wire_length_um,415188
 umber_srr_mbist,bench_bist_cycles,11528
 umber_srr_mbist,bench_cycles,3018
 umber_srr_mbist,bench_faults_escaped,0
