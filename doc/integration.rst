@@ -491,24 +491,24 @@ stands.
    =======  ===================  =========================
 
 The grade's figures are from ``make grade-1g2-handoff`` in run
-umber_srr-22 and release 1.2's from its own tables of run umber_srr-19.
+umber_srr-24 and release 1.2's from its own tables of run umber_srr-19.
 
 .. table:: Power over the virus window at the typical corner
 
    ===================  ============  ============  =========================================
    Figure               Grade         Release 1.2   Source of the grade's figure
    ===================  ============  ============  =========================================
-   One pipe             26.94 mW      21.89 mW      The grade's sign-off of ``srr_pipe_1g2``
-   One copy             136.15 mW     111.55 mW     The grade's sign-off of ``umber_srr_1g2``
-   48 copies            6,535.2 mW    5,354.4 mW    Forty-eight times one copy
+   One pipe             26.96 mW      21.89 mW      The grade's sign-off of ``srr_pipe_1g2``
+   One copy             136.19 mW     111.55 mW     The grade's sign-off of ``umber_srr_1g2``
+   48 copies            6,537.1 mW    5,354.4 mW    Forty-eight times one copy
    ===================  ============  ============  =========================================
 
-The grade takes 24.60 mW more a copy, or 1,180.8 mW more over the 48
+The grade takes 24.64 mW more a copy, or 1,182.7 mW more over the 48
 copies. Sign-off and the grade's Liberty views count 1.8 mW for each
 register file and 4.8 mW for each store memory, the design plan's figures
 at 1.2 times the access rate. Both sign-off runs passed their power check.
-The grade is not signed off as a whole, since the locked testbench's
-``reset_apb`` fails at 833 ps on a race of one time step.
+Both grade configurations are signed off with the release bars (run
+umber_srr-24).
 
 The clock insertion delays, supply currents, drops and scan chain lengths
 of the sections above were measured on releases 1.0 to 1.2, not on the

@@ -24,20 +24,22 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Release 1.3, the 1.2 GHz grade, is commit 8232420 and is not signed off.
-The closing run, one `make signoff` from a clean checkout of 8232420 into an
-empty `build/` (42 of 45 steps passed, 2 hours 30 minutes)
-([runs/umber_srr-22-release-1.3-grade.rst](runs/umber_srr-22-release-1.3-grade.rst)),
-signed off releases 1.0 to 1.2's six configurations again with the release
-bars and built those releases equal to theirs file for file. Both grade
-configurations fail with the release bars only on the items of
-`signoff/pending`, all of them the locked testbench's `reset_apb`, which
-loses a race of one time step at 833 ps (see Release 1.3); every other
-check of theirs passes. Of the grade's own checks, flat timing at SS reads
-the update port 2.5 ps short, and one fill channel's gated tree has a
-clock-path transition of 110.7 ps against 100 ps; the others pass. CI
-passed 17 of 17 steps with an empty HOME in 680 s on a clean clone of
-4ccc50b, whose CI steps are those of 8232420.
+Release 1.3, the 1.2 GHz grade, is commit 2369261 and is signed off.
+The closing run, one `make signoff` from a clean checkout of 2369261 into an
+empty `build/` (45 of 45 steps passed, 2 hours 34 minutes)
+([runs/umber_srr-24-release-1.3-closing.rst](runs/umber_srr-24-release-1.3-closing.rst)),
+gave SIGNOFF PASS with the release bars on all eight configurations: the
+six of releases 1.0 to 1.2 again, and `srr_pipe_1g2` and `umber_srr_1g2`.
+Every own check of the grade passed, with its bad inputs, releases 1.0 to
+1.2 built equal to theirs file for file, and `make handoff handoff-cases
+grade-1g2-handoff-cases` passed. `signoff/pending` is empty. The grade's
+bench runs at 833 ps exactly, in a time scale of 100 fs, since at the
+locked bench's own 1 ps tclk ran at 834 ps and one test lost a race of one
+time step (run umber_srr-23). The top's hold at FF is +9.7 ps at sign-off,
+0.3 ps under the flow's 10 ps aim, at the update port, where flat timing
+reads the die's hold at +10.1 ps. CI passed 17 of 17 steps with an empty
+HOME in 1,075 s on a clean clone of 2369261, beside the closing run. The
+commits after 2369261 add records, pictures and documents only.
 
 Release 1.2 is commit ca8d264 and is signed off. It is the ECO `recover`
 in [eco/recover/](eco/recover/README.rst), on release 1.1's routed
@@ -63,8 +65,8 @@ empty HOME passed 15 of 15 steps in 1,284 s beside the closing run
 (a clean clone of 59f30c1, whose CI steps are the same, passed alone in
 849 s, 14 minutes).
 
-Every figure of the 1.2 GHz grade's column comes from run umber_srr-22
-(commit 8232420), and every figure of the 1.2 column from run umber_srr-19
+Every figure of the 1.2 GHz grade's column comes from run umber_srr-24
+(commit 2369261), whose sign-off figures equal run umber_srr-23's, and every figure of the 1.2 column from run umber_srr-19
 (commit ca8d264). The 1.1 column comes from run umber_srr-18 (commit d467847,
 release 1.1.1, whose layouts equal 1.1's), and the 1.0 column from run
 umber_srr-14 (commit 263b797), whose sign-off figures runs 17 to 19
@@ -72,11 +74,11 @@ repeated.
 
 | target | limit | 1.2 GHz grade | 1.2 | 1.1 | 1.0 | source |
 |---|---|---|---|---|---|---|
-| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0; the recovery's goals: pipe +59.2, top +63.0, flat +59.2 ps | 833 ps: pipe +5.4 ps; top +3.5 ps; flat -2.5 ps (update port, over) | pipe +60.0 ps; top +75.2 ps; flat +60.0 ps | +39.9; +77.0; +40.0 ps | +59.2; +63.0; +59.2 ps | sign-off runs, `make flat-timing` |
-| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +11.7 ps; top +10.1 ps; flat +10.1 ps (FF) | pipe +7.9 ps; top +7.4 ps; flat +7.4 ps (FF) | +9.8; +12.4; +11.3 ps | +10.2; +12.4; +11.6 ps | sign-off runs, `make flat-timing` |
-| power over the virus window, typical corner | the recovery's goals: pipe 21.89 mW, block 111.65 mW at most | pipe 26.94 mW, block 136.15 mW (no goal; memories at the grade's 1.8 and 4.8 mW) | pipe 21.89 mW, block 111.55 mW | 22.00; 112.44 mW | 21.89; 111.65 mW | sign-off `power` |
-| cell area | the recovery's goals: pipe 4,651.4 um2, top 3,132.6 um2 at most | 4,635.0 and 2,955.5 um2 | 4,592.8 and 2,890.8 um2 | 4,651.4 and 3,132.6 um2 | 4,572.3 and 2,866.5 um2 | sign-off `placement` |
-| leakage at the typical corner | (recovered where setup allows) | pipe 0.557 mW, top 0.582 mW | pipe 0.5228 mW, top 0.5216 mW (standard cells 7.2 and 6.0 uW) | 0.5243, 0.5258 mW (8.7 and 10.2 uW) | 0.5234, 0.5228 mW | sign-off `power` |
+| tclk setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack >= 0; the recovery's goals: pipe +59.2, top +63.0, flat +59.2 ps | 833 ps: pipe +5.4 ps; top +11.0 ps; flat +3.5 ps | pipe +60.0 ps; top +75.2 ps; flat +60.0 ps | +39.9; +77.0; +40.0 ps | +59.2; +63.0; +59.2 ps | sign-off runs, `make flat-timing` |
+| hold at SS and FF, 8 ps uncertainty | slack >= 0 | pipe +11.7 ps; top +9.7 ps; flat +10.1 ps (FF) | pipe +7.9 ps; top +7.4 ps; flat +7.4 ps (FF) | +9.8; +12.4; +11.3 ps | +10.2; +12.4; +11.6 ps | sign-off runs, `make flat-timing` |
+| power over the virus window, typical corner | the recovery's goals: pipe 21.89 mW, block 111.65 mW at most | pipe 26.96 mW, block 136.19 mW (no goal; memories at the grade's 1.8 and 4.8 mW) | pipe 21.89 mW, block 111.55 mW | 22.00; 112.44 mW | 21.89; 111.65 mW | sign-off `power` |
+| cell area | the recovery's goals: pipe 4,651.4 um2, top 3,132.6 um2 at most | 4,635.0 and 2,937.4 um2 | 4,592.8 and 2,890.8 um2 | 4,651.4 and 3,132.6 um2 | 4,572.3 and 2,866.5 um2 | sign-off `placement` |
+| leakage at the typical corner | (recovered where setup allows) | pipe 0.557 mW, top 0.572 mW | pipe 0.5228 mW, top 0.5216 mW (standard cells 7.2 and 6.0 uW) | 0.5243, 0.5258 mW (8.7 and 10.2 uW) | 0.5234, 0.5228 mW | sign-off `power` |
 | latency, quad in to first beat out | 13 cycles at most, the same for every quad | 12 cycles, min 12 and max 12 | 12 cycles, min 12 and max 12 | the same | the same | bench `+test=virus` |
 | throughput, bilinear | 1 quad a cycle a pipe | 1.000 | 1.000 | the same | the same | bench `+test=virus` |
 | trilinear | 2 cycles a quad | 2.000 | 2.000 | the same | the same | bench `+test=trilinear` |
@@ -85,17 +87,17 @@ repeated.
 | die area | pipe 11,101 um2, top 84,855 um2 at most | 11,101 and 84,854 um2 (release 1.2's outlines) | 11,101 and 84,854 um2 (frozen outlines) | the same | the same | sign-off goals, `frozen` |
 | partition utilization | 53% (+- 1.5) | 54.13% | 53.74% routed (cells and memories over the core) | 54.29% | 53.54% | `make check-utilization-srr_pipe` |
 | channels between partitions | 12 um at most | 11.77 to 11.88 um (pipes where release 1.2 places them) | 11.77 to 11.88 um (outlines and places kept) | the same | the same | `make check-channels` |
-| SLVT share | 35% of cells at most | pipe 7.9%, top 15.3%, flat die 9.1% | 0% (R and L flavours only) | 0% | 0% | `make check-vt-share-*` |
+| SLVT share | 35% of cells at most | pipe 7.9%, top 13.8%, flat die 8.9% | 0% (R and L flavours only) | 0% | 0% | `make check-vt-share-*` |
 | scan chains | 300 flops at most | pipe 32 chains of 193 to 204 flops; top 144 chains of 31 to 204 | pipe 32 chains of 191 to 206 flops; top 144 chains of 31 to 206 | the same | pipe 191 to 204 | `make netlist-scan-umber_srr` |
-| skew across the hierarchy | 100 ps | 69.6 ps at SS, 51.1 ps at FF | 64.5 ps at SS, 44.1 ps at FF | 64.0 ps at SS, 43.7 ps at FF | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
-| clock-path transition | 100 ps in every mode | flat top 110.7 ps at SS, 108.8 ps at FF (over, one fill channel's gated tree); pipe 75.9 ps at SS, 47.8 ps at FF | flat top 82.1 ps at SS, 60.8 ps at FF; pipe 75.8 ps at SS, 49.8 ps at FF | flat top 83.0 ps at SS, 61.6 ps at FF; pipe 75.8 ps at SS | flat top 78.5 ps and 60.1 ps; pipe 75.8 ps | `make clock-slew` |
+| skew across the hierarchy | 100 ps | 67.5 ps at SS, 43.6 ps at FF | 64.5 ps at SS, 44.1 ps at FF | 64.0 ps at SS, 43.7 ps at FF | 61.6 ps at SS, 42.4 ps at FF | `make hier-skew` |
+| clock-path transition | 100 ps in every mode | flat top 88.4 ps at SS, 61.4 ps at FF; pipe 75.9 ps at SS, 47.8 ps at FF | flat top 82.1 ps at SS, 60.8 ps at FF; pipe 75.8 ps at SS, 49.8 ps at FF | flat top 83.0 ps at SS, 61.6 ps at FF; pipe 75.8 ps at SS | flat top 78.5 ps and 60.1 ps; pipe 75.8 ps | `make clock-slew` |
 | clock buffers or inverters per 10 um square | 8 at most | 8 | 8 in the fullest square of the flat die and of the pipe | 8 | 8 | `make check-clock-density-*` |
 | static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.45%, top 1.34% at virus power (limits 0.6% and 1.8%) | pipe 0.39%, top 1.15% at virus power | 0.34%, 1.12% | 0.36%, 1.12% | sign-off `ir`, IR maps |
 | memory BIST on all 20 SRAMs | passes in netlist simulation; no injected fault escapes; `mbist_done` 11,520 to 11,660 cycles after reset | passes in 11,528 cycles on the grade's netlists at 0.833 ns | passes in 11,528 cycles on the recovered netlists; 0 of 34 injected faults escape in RTL | the same | 2,568 cycles; 18 of 34 escape | `make netlist-bist-umber_srr`, bench `+test=bist`, goals |
 | a pipe engine alone | 5,120 cycles of March C- and backgrounds (plus 3 of start and result) | 5,123 cycles on the grade pipe's netlist | 5,123 cycles on the recovered pipe's netlist | the same | 776 cycles | `make netlist-bist-srr_pipe` |
 | full scan, four-state reset | every chain shifts; no control output unknown after reset | pass on the grade's netlists at both levels | pass on the recovered netlists at both levels | the same | the same | `make netlist-scan-*`, `make netlist-reset-*` |
-| mutants | 85% of 30, 70% of 20 in control | not run at 833 ps (see the bench race below) | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | the same | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
-| coverage | 90% of lines and branches | not measured at 833 ps (see the bench race below) | pipe 100% and 100%; top 99.8% and 99.6% | the same | the same | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20 | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | the same | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
+| coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | pipe 100% and 100%; top 99.8% and 99.6% | the same | the same | sign-off `coverage` |
 | DRC and LVS | no marker beyond a stock block's, all pins on their nets | pass at both levels | pass at both levels | the same | the same | sign-off `drc`, `lvs` |
 | the recovery kept the 1.1 layout | ports, pins, pin order, outline, placement, clock tree and logic kept | (a new layout; ports, pins, pin order and outline of 1.2 kept) | pass at both levels: pipe 781 cells removed, 10 added, 1,514 resized (1,489 of them to another Vt), 21 moved, 2,307 nets rerouted; top 3,247 removed, 550 added, 2,355 resized (2,150 to another Vt), 40 moved, 7,219 nets rerouted | (ports to placement kept from 1.0) | (1.0 is the start) | sign-off `frozen` |
 | layouts and views against the releases | equal | releases 1.0, 1.1 and 1.2 built equal to theirs | netlists, DEF and GDS of releases 1.0 and 1.1, and their 72 hand-off files, equal to the released ones | | | `make release-checksums`, `make handoff` |
@@ -108,11 +110,13 @@ of the recovered layouts, `runs/srr_pipe-ir-recover.png` and
 
 Closed in release 1.3: the readings at 833 ps and of the router against
 sign-off, the grade's layouts at both levels with release 1.2's pins,
-outlines and pipe places, its sign-off configurations, its own checks and
-the locked testbench at its period, its hand-off views, and the checksums
-of release 1.2's layouts and views. Open in release 1.3: the locked bench's
-`reset_apb` at 833 ps, flat timing of the update port, and one gated tree's
-clock-path transition, as listed under Release 1.3. Closed in release 1.2: the readings of the causes (`make
+outlines and pipe places, its sign-off configurations, signed off with the
+release bars, its own checks and the locked testbench at its period, its
+hand-off views, and the checksums of release 1.2's layouts and views, and,
+since commit 8232420, the locked bench's `reset_apb` at 833 ps, flat timing
+of the update port, and one gated tree's clock-path transition (run
+umber_srr-23). Open in release 1.3: nothing; the top's hold at sign-off is
+0.3 ps under the flow's aim (see Release 1.3). Closed in release 1.2: the readings of the causes (`make
 recover-causes`), the recovery as the ECO `recover` with its stage
 scripts, its buffer record by kind, origin and endpoint class, its own
 sign-off configurations with the `frozen` section and the recovery's
@@ -156,7 +160,7 @@ that each one runs. `make` with no target places the pipe.
 | `make grade-1g2-places` | the grade's pipes against release 1.2's places (`grade-1g2-places-case` on a moved pipe) |
 | `make release-1.2-checksums` | the recovered layouts against release 1.2's |
 | `make grade-1g2-checks` | every own check on the 1.2 GHz grade's layouts in `build/1g2` and its sign-off runs, with the grade's constraints and IR limits and the netlist benches at 0.833 ns, logs in `build/1g2-checks/` (`grade-1g2-pipe-checks` and `grade-1g2-top-checks` run one level, `grade-1g2-checks-case` the checks on bad inputs) |
-| `make grade-1g2-bench` | the locked testbench at the grade's period: its 11 tests on the patched RTL and on the grade's final netlists at 0.832 ns, and the listed miss of `grade/1g2/bench/misses.tsv` at 0.833 ns (`grade-1g2-bench-case` on a netlist with a fault) |
+| `make grade-1g2-bench` | the locked testbench at the grade's period: its 11 tests on the patched RTL and on the grade's final netlists at 0.833 ns, in the design files' time scale of 1 ns with 100 fs precision, and any listed miss of `grade/1g2/bench/misses.tsv` (none) (`grade-1g2-bench-case` on a netlist with a fault) |
 | `make signoff` | releases 1.0, 1.1 and 1.2 rebuilt to GDS, a whole sign-off run with the release bars of each of the six configurations, and every own check on the layouts of both changes: clock cells per square, utilization, SLVT share, channels, netlist scan, reset and BIST, the pipe engine's time, flat timing, skew and clock-path transition at SS and FF, the IR maps and the layout pictures, then the readings of the causes; then the grade: the readings at 833 ps, its layouts (built in the background), a whole sign-off run with the release bars of both its configurations, its pipes' places, its own checks with their bad inputs, and the locked testbench at its period |
 | `make handoff` | the hand-off views of the recovery in `build/recover/handoff/LEVEL/`, of release 1.1 in `build/mbist/handoff/LEVEL/` and of release 1.0 in `build/handoff/LEVEL/`, with their manifests and checks, the recovery's against both, 1.0's, 1.1's and 1.2's against the released views' checksums, and the grade's views in `build/1g2/handoff/LEVEL/` with their checks |
 | `make grade-1g2-handoff` | the hand-off views of the 1.2 GHz grade in `build/1g2/handoff/LEVEL/` (or `GRADE_1G2_HANDOFF`), read from the grade's layouts without building them, with the checks of `make handoff` and both abstracts against release 1.2's |
@@ -179,13 +183,18 @@ the content of its inputs changes. Run records and the table of runs are in
 ## Release 1.3
 
 Release 1.3 adds the 1.2 GHz grade, `srr_pipe_1g2` and `umber_srr_1g2`, at
-commit 8232420, with the closing run of
-[runs/umber_srr-22-release-1.3-grade.rst](runs/umber_srr-22-release-1.3-grade.rst):
+commit 2369261, with the closing run of
+[runs/umber_srr-24-release-1.3-closing.rst](runs/umber_srr-24-release-1.3-closing.rst):
 `make signoff` from a clean checkout into an empty `build/`, then `make
 handoff handoff-cases grade-1g2-handoff-cases`. The readings behind it are in
 [runs/umber_srr-20-1g2-readings.rst](runs/umber_srr-20-1g2-readings.rst) and
 its layouts in
-[runs/umber_srr-21-1g2-implementation.rst](runs/umber_srr-21-1g2-implementation.rst).
+[runs/umber_srr-21-1g2-implementation.rst](runs/umber_srr-21-1g2-implementation.rst)
+and [runs/umber_srr-23-1g2-own-checks.rst](runs/umber_srr-23-1g2-own-checks.rst).
+An earlier closing run, of commit 8232420
+([runs/umber_srr-22-release-1.3-grade.rst](runs/umber_srr-22-release-1.3-grade.rst)),
+left the bench's race and two own checks of the top open, which run 23
+closed.
 
 ![Routed umber_srr of the 1.2 GHz grade](runs/umber_srr-1g2.png)
 
@@ -205,47 +214,49 @@ already low Vt; at the top, the update port, whose 550 ps budget leaves
 store memories. What closed them:
 
 - Super-low Vt cells from synthesis and repair, which share the footprints:
-  7.9% of the pipe's cells, 15.3% of the top's and 9.1% on the flat die.
+  7.9% of the pipe's cells, 13.8% of the top's and 8.9% on the flat die.
 - HB delay cells for hold repair at the pipe, which kept the fixed core at
   54.13% against the band's 54.5%.
 - At the top, the update port's registers and their clock gate in a region
   under the update pins, three copies of the gate that drive about 30
   registers each alone, no DC clock gates (their enable setup is 60 to
-  107 ps at SS), regular-Vt tree buffers, and hold buffers on the port
-  downsized where hold allows.
+  107 ps at SS), regular-Vt tree buffers, and the port's hold buffers
+  sped up, from x4 to x2 and to low and super-low Vt, while the router keeps
+  2 ps of hold, until the port has 24 ps of setup: 6 ps more than the ECO's
+  margin, since the flat die counts the port budgets from a pipe register
+  that comes later than the top's own reference.
+- At the top's global route, one gated tree's net that ran round pipe 0 at
+  107 ps split, with a copy of its driver on the far side, under the
+  100 ps clock-path limit (88.4 ps on the flat die).
 - In the routed ECO, the memory test and shift scenes timed with the
   extracted wires (releases up to 1.2 read the wires before those scenes
   existed, and their layouts stay as released), and 18 ps of setup margin,
   from the router's reading of the top's input ports up to 12.2 ps too well.
 
-Sign-off of the grade: every check passes at both levels except the items
-in `signoff/pending`, which are all one test of the locked testbench:
-
-- `reset_apb` fails at 833 ps in `bench`, `gatesim` and, through them,
-  `coverage`, `mutants` and the top's `levels`. At the simulator's 1 ps
-  step the half period of 0.4165 ns rounds to 417 ps, so tclk runs at
-  834 ps, and one `trst_n` fall lands on the tclk edge at 18,243,750 ps at
-  which the bench samples `upd_ready`. The design clears `upd_ready` in that
-  step through the reset synchronizer's asynchronous clear, after the
-  sample. The design behaves as specified; no RTL change was made to win
-  the race. `make grade-1g2-bench` runs all eleven tests at 832 ps, which
-  the 1 ps step holds exactly, on the RTL and on both levels' netlists, and
-  `reset_apb` at 833 ps as the listed miss. Coverage and mutants were not
-  measured at the grade's period.
+Sign-off of the grade: every check passes at both levels with the release
+bars. The locked testbench runs at 833 ps exactly: its own time precision
+of 1 ps rounded the half period of 416.5 ps to 417 ps, so tclk ran at
+834 ps, and in `reset_apb` one `trst_n` fall landed on the tclk edge at
+which the bench samples `upd_ready`, which the design clears in that step
+after the sample. The grade's design files give the bench a time scale of
+1 ns with 100 fs precision (`grade/1g2/flow/design_files.py`), which both
+sign-off and `make grade-1g2-bench` take; the bench file and the design are
+unchanged, and at 1 ps `reset_apb` still fails as before (run
+umber_srr-23). Coverage and mutants pass at 833 ps at both levels.
 
 The grade against release 1.2, from its sign-off runs:
 
 | figure | pipe, grade | pipe, 1.2 | top, grade | top, 1.2 |
 |---|---|---|---|---|
-| setup slack at SS | +5.4 ps | +60.0 ps | +3.5 ps | +75.2 ps |
-| hold slack at FF | +11.7 ps | +7.9 ps | +10.1 ps | +7.4 ps |
-| power, virus window | 26.94 mW | 21.89 mW | 136.15 mW (block) | 111.55 mW |
-| leakage at TT | 0.557 mW | 0.523 mW | 0.582 mW | 0.522 mW |
-| cell area | 4,635.0 um2 | 4,592.8 um2 | 2,955.5 um2 | 2,890.8 um2 |
-| cells R / L / SL | 21,927 / 5,552 / 2,350 | 26,586 / 2,136 / 0 | 18,833 / 1,947 / 3,756 | 21,936 / 866 / 0 |
+| setup slack at SS | +5.4 ps | +60.0 ps | +11.0 ps | +75.2 ps |
+| hold slack at FF | +11.7 ps | +7.9 ps | +9.7 ps | +7.4 ps |
+| power, virus window | 26.96 mW | 21.89 mW | 136.19 mW (block) | 111.55 mW |
+| leakage at TT | 0.557 mW | 0.523 mW | 0.572 mW | 0.522 mW |
+| cell area | 4,635.0 um2 | 4,592.8 um2 | 2,937.4 um2 | 2,890.8 um2 |
+| cells R / L / SL | 21,927 / 5,552 / 2,350 | 26,586 / 2,136 / 0 | 18,898 / 2,194 / 3,388 | 21,936 / 866 / 0 |
 | IR drop at virus power | 0.45% (limit 0.6%) | 0.39% | 1.34% (limit 1.8%) | 1.15% |
 
-For 48 copies the grade's blocks draw 6,535 mW against release 1.2's
+For 48 copies the grade's blocks draw 6,537 mW against release 1.2's
 5,354 mW ([doc/integration.rst](doc/integration.rst)). An integrator
 changing grade swaps the netlists, parasitics and Liberty views, and keeps
 the LEF slot; the grade's abstracts equal release 1.2's in outline and pins
@@ -256,24 +267,18 @@ level.
 
 Known limitations:
 
-- Flat timing at SS reads the update port 2.5 ps short of setup (flat
-  `-2.5 ps`, in func and bist). On the flat die the port budgets count from
-  a pipe register about 6 ps later than the top's own reference, which
-  sign-off reads on the pipes' views (+3.5 ps). The port is held by its
-  window: its hold buffers keep hold at FF, and the ECO gave back all the
-  setup that hold allowed in the router's reading.
-- The clock-path transition at one fill channel's gated tree is 110.7 ps at
-  SS and 108.8 ps at FF against the 100 ps limit, on a net inside the tree,
-  since the tree builder is given a slew aim for the register tree alone. A
-  trial that gave the gated trees the same 50 ps aim brought the worst
-  transition to 79.8 ps at SS, but moved flat timing of the update port to
-  -16.7 ps, and was not kept (run umber_srr-21).
-- The update port's registers keep a window of about 13 ps between hold at
-  FF and setup at SS at sign-off, so each change of the top's trees moves
-  them in flat timing. Widening it is the next step for both misses above.
-- The top's setup margin at sign-off is 3.5 ps, on the update port.
-- Mutants and coverage were not run at 833 ps (the bench race above); they
-  ran on the same RTL at 1.0 ns in release 1.2's sign-off.
+- The top's hold at FF is +9.7 ps at sign-off, 0.3 ps under the flow's
+  10 ps aim, at the update registers, where the ECO traded hold for the
+  setup that flat timing needs; flat timing reads the die's hold at
+  +10.1 ps. Flat timing reads the update port's setup at +3.5 ps (func) and
+  +5.9 ps (bist), and sign-off at +11.0 ps.
+- The flat die's port reference, a pipe register, comes about 6 ps later at
+  SS and 9 ps later at FF than the top's own, so each change of the top's
+  clock trees moves the update port in flat timing; the ECO's trade keeps
+  6 ps for it.
+- The bench runs in a time scale finer than its own; a simulator that kept
+  the bench's 1 ps precision would run tclk at 834 ps and fail `reset_apb`
+  on the race above.
 - The memories have abstract, typical-only views, so power, IR drop and the
   memory paths are estimates, as before.
 
