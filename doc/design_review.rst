@@ -84,8 +84,9 @@ reason for none, and the test or run that covers it.
      - high
      - Each reset clears both halves of the handshake. The bridge refuses
        transfers while tclk is in reset or sweeping. Ready outputs are gated
-       by their reset synchronizers. Modes change only in reset, behind a
-       glitch-free mux. The minimum reset length covers three pclk periods.
+       by their reset synchronizers. Modes change only while both resets are
+       asserted, which makes the test clock mux, an and-or cell, safe. The
+       minimum reset length covers three pclk periods.
      - Reset runs, each reset alone and both, in every cycle of a transfer
        between clocks, with an access in the first cycle after each
    * - L3
@@ -162,10 +163,12 @@ reason for none, and the test or run that covers it.
        beats late, and the 500 ps output budget fails at the top although
        both levels pass alone.
      - high
-     - Not built yet. The specification requires the top's tree to balance
-       each pipe's registers to the top's own mean arrival, port budgets
-       count from that mean arrival, and flat timing checks it.
-     - Flat timing across the hierarchy, port timing at the top
+     - Fixed. The top's tree balances each pipe's registers to the top's own
+       mean arrival, which they follow by +7.1 to +9.6 ps at SS (run
+       umber_srr-14), and the port budgets count from that mean arrival.
+     - ``make flat-timing`` and ``make hier-skew`` on the sign-off outputs of
+       both levels; the clock insertion figures (integration notes, section
+       Clocks); sign-off ``slack`` at the top
    * - S4
      - VDD and VSS bumps on two 50 um grids offset by 25 um give twice the
        bump density of the specification, so the IR figures are optimistic.

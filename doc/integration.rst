@@ -249,7 +249,7 @@ two-flop synchronizers inside the block.
    Reset       Clears                           Minimum length  After release
    ==========  ===============================  ==============  =====================================================
    ``trst_n``  The whole block                  30 ns           ``upd_ready`` rises 260 tclk edges later (258 in test mode)
-   ``prst_n``  Both halves of the APB bridge    30 ns           The bridge takes a transfer 2 pclk edges later
+   ``prst_n``  Both halves of the APB bridge    30 ns           The bridge takes a transfer whose setup phase is sampled from the 3rd pclk edge
    ==========  ===============================  ==============  =====================================================
 
 A reset of ``prst_n`` alone affects only APB, and you can use it to recover

@@ -91,7 +91,7 @@ value outside reset.
    scan_out             out  32     tclk    Chain outputs (tied low in the RTL and stitched by the flow)
    mbist_mode           in   1      static  Memory BIST mode
    mbist_start          in   1      tclk    One-cycle pulse that starts the BIST engine
-   mbist_done           out  1      tclk    The engine has finished, held until reset
+   mbist_done           out  1      tclk    The engine has finished, held until reset or the next mbist_start
    mbist_fail           out  1      tclk    The engine found a fault, held until reset
    qin_valid            in   1      tclk    A quad is on qin_data
    qin_data             in   230    tclk    Quad (section Quad)
@@ -141,7 +141,9 @@ A quad holds four pixels and one slot. Pixel p occupies bits
 Slot register
 ~~~~~~~~~~~~~
 
-The top holds 64 slot registers and copies each write into every pipe.
+The top holds 64 slot registers and copies each write into every pipe. At a
+pipe's ports, a quad sampled after the edge that samples ``slot_valid`` uses
+the new value, and one sampled at that edge or earlier the old value.
 
 .. table:: Slot register
 
@@ -246,7 +248,8 @@ Miss and fill messages
 A miss request is a valid/ready transfer. The pipe holds ``miss_valid``,
 ``miss_key`` and ``miss_entry`` until the edge at which ``miss_ready`` is high.
 The fill channel has no back pressure, and the pipe writes one message in
-every cycle in which ``fill_valid`` is high.
+every cycle in which ``fill_valid`` is high. Fills may answer the waiting
+entries in any order.
 
 .. table:: Messages on the fill channel
 
@@ -387,12 +390,12 @@ Timing
 ~~~~~~
 
 The quad path has 12 registers in the pipe and none in the top. A quad sampled
-at edge t leaves with ``qout_valid`` high at edge t + 12, whatever its content.
-A trilinear quad leaves its second beat at edge t + 13, and the input cycle at
-edge t + 1 must be empty. A quad sampled there is dropped and counted as a
-dropped quad, so the output never carries half of a trilinear quad. A pipe
-therefore takes one bilinear quad a cycle, or one trilinear quad every two
-cycles.
+at edge t leaves with ``qout_valid`` high at edge t + 12, whatever its
+content. A trilinear quad leaves its second beat at edge t + 13, and the input
+cycle at edge t + 1 must be empty. A quad sampled there is dropped and counted
+as a dropped quad, so the output never carries half of a trilinear quad. A
+dropped quad takes no cycle, so the quad after it is taken. A pipe therefore
+takes one bilinear quad a cycle, or one trilinear quad every two cycles.
 
 What the result guarantees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,6 +432,11 @@ The pipe sends its waiting entries to the top, lowest index first. An entry
 stays in the queue after it is sent until its fill is written, and is then
 freed.
 
+A quad sampled at edge t reads the banks at edge t + 4, and a bank that
+misses meets the miss queue at edge t + 7. A message sampled on the fill
+channel at edge f is written at edge f + 2, where a fill also frees its
+entry, which can be taken again from edge f + 3.
+
 Store and fills
 ~~~~~~~~~~~~~~~
 
@@ -440,20 +448,25 @@ as absent.
 
 Fills take a bounded time, whatever the other pipes and the update port do.
 When a lookup queues an entry in a pipe whose queue holds no other waiting
-entry, the fill is written within 32 cycles, so a lookup of the region 32 or
-more cycles later hits, unless an invalidation or another fill of the set has
+entry, the fill is written within 32 cycles of the edge that samples the
+quad whose lookup queued the entry, so a quad sampled 32 or more cycles after
+that one hits, unless an invalidation or another fill of the set has
 replaced it since or meets the lookup (section Requests that meet). A pipe's
 queue is served at least one entry every 32 cycles, so a queue of n entries
-is filled within 32 n cycles.
+is filled within 32 n cycles of the edge that samples the last of their
+quads.
 
 Updates
 ~~~~~~~
 
-An update beat is accepted at an edge at which ``upd_valid`` and
-``upd_ready`` are both high. The store writes the word of the named way at the
-store set of the key, with the valid bit of the beat, and then sends an
-invalidation of the cache set of the key to every pipe. ``upd_ready`` is low
-in the cycle after an accepted beat, so at most one beat is accepted every two
+An update beat is accepted at an edge at which ``upd_valid`` and ``upd_ready``
+are both high. ``upd_valid`` may fall before its beat is accepted, and a beat
+that is not accepted has no effect. The store writes the word of the named way
+at the store set of the key, with the valid bit of the beat, and then sends an
+invalidation of the cache set of the key to every pipe. The invalidation of a
+beat accepted at edge A is written in every pipe at edge A + 8, so the last
+beat that used the old word leaves by edge A + 16. ``upd_ready`` is low in the
+cycle after an accepted beat, so at most one beat is accepted every two
 cycles. It is also low during reset, during the sweep after reset (section
 Reset) and in bist mode, and high at all other times in func mode.
 
@@ -521,8 +534,9 @@ depends on the phase of the clocks.
    [7]      store_fail  The engine of the store failed
    =======  ==========  =====================================================
 
-A write of any value to a counter clears it. Bits outside those listed read
-as zero, and writes to them are ignored. A transfer is refused with
+A write of any value to a counter clears it. An event is counted at the second
+edge after its pipe raises the event output. Bits outside those listed read as
+zero, and writes to them are ignored. A transfer is refused with
 ``apb_pslverr`` and has no effect when its address is not in the table, when
 ``apb_paddr[1:0]`` is not zero, when it writes a read-only register, when it
 writes a slot register with a value that section Slot register refuses, or
@@ -701,6 +715,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_n`` of srr_pipe
      - While it is low, the pipe ignores ``qin_valid``, ``fill_valid`` and
        ``slot_valid`` and holds ``miss_valid`` and its event outputs low.
+       It does not clear the slot copy, which the top writes again after
+       reset.
 
 Sweep
 ~~~~~
@@ -717,18 +733,22 @@ ignored or processed, and their results are not defined.
 
 .. table:: Cycle counts of reset, sweep and BIST
 
-   ==========================================  ==========================================  ============================
-   From                                        To                                          Count
-   ==========================================  ==========================================  ============================
-   ``rst_n`` of a pipe released                Pipe sweep done                             128 tclk cycles
-   ``trst_n`` released                         ``rst_n`` of each pipe released             3 tclk edges                
-   ``trst_n`` released                         Block ready, ``upd_ready`` high             260 tclk edges              
-   ``trst_n`` released in test mode            Block ready, ``upd_ready`` high             258 tclk edges
-   Block ready                                 First APB transfer answered without error   at most 3 pclk cycles       
-   ``prst_n`` released                         Bridge takes a transfer                     2 pclk edges                
-   ``trst_n`` released in bist mode            ``mbist_done`` high                         11,520 to 11,660 tclk cycles
-   ==========================================  ==========================================  ============================
+   ==================================================  ====================================================  ============================
+   From                                                To                                                    Count
+   ==================================================  ====================================================  ============================
+   Last edge that samples ``rst_n`` of a pipe low      First edge at which the pipe takes a quad             130 tclk edges
+   ``trst_n`` released                                 ``rst_n`` of each pipe released                       3 tclk edges
+   ``trst_n`` released                                 Block ready, ``upd_ready`` high                       260 tclk edges
+   ``trst_n`` released in test mode                    Block ready, ``upd_ready`` high                       258 tclk edges
+   ``prst_n`` released                                 Bridge leaves reset                                   2 pclk edges
+   ``trst_n`` released in bist mode                    ``mbist_done`` high                                   11,520 to 11,660 tclk cycles
+   ==================================================  ====================================================  ============================
 
+A transfer whose setup phase is sampled at the third pclk edge after the
+release of ``prst_n``, or later, is taken as usual, and one sampled earlier
+waits as one started during reset. A transfer whose setup phase is sampled at
+the third pclk edge after ``upd_ready`` rises, or later, is answered without
+error.
 
 Test
 ----
@@ -741,10 +761,11 @@ each domain and the bridge's handshake synchronizers) are on scan chains of at
 most 300 flops, and a chain holds flops of one clock domain. The top has 144
 chains, 32 for each pipe and 16 of its own, ordered as in ``scan_in``. In
 shift mode the chains shift on ``tclk`` at 100 MHz. While ``test_mode`` is
-high, the pclk half of the bridge is clocked from ``tclk`` through a
-glitch-free clock mux, the reset synchronizers pass their raw reset input, and
-each clock gate is enabled by ``test_mode`` and ``scan_en`` together. The RTL
-ties ``scan_out`` low, and the flow stitches the chains.
+high, the pclk half of the bridge is clocked from ``tclk`` through an and-or
+clock mux, which is safe because ``test_mode`` changes only while both resets
+are asserted. The reset synchronizers pass their raw reset input, and each
+clock gate is enabled by ``test_mode`` and ``scan_en`` together. The RTL ties
+``scan_out`` low, and the flow stitches the chains.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -812,11 +833,14 @@ The faults that the test targets and the operations that find them:
   the memory's array.
 
 Times to ``mbist_done``: a pipe bank takes 128 words times 10 cycles of March
-C- plus 6 times 5 cycles of backgrounds, 5,120 cycles; a store memory takes
-256 times 10 plus 7 times 5, 11,520 cycles. The store engine sets the time for
-the block, 11,520 cycles plus the reset, start and result registers (section
-Sweep). ``mbist_done`` rises when all five are done, and ``mbist_fail`` is
-valid with it. Both hold until reset. STATUS gives the same result and which
-engine failed (section Registers): bit 3 + p for pipe p's engine, bit 7 for
-the store's. In bist mode no quad or update is accepted, quads are not counted
-and ``upd_ready`` stays low.
+C- plus 6 times 5 cycles of backgrounds, 5,120 cycles, and a pipe engine
+raises ``mbist_done`` at the 5,122nd edge after the edge that samples
+``mbist_start``. A store memory takes 256 times 10 plus 7 times 5, 11,520
+cycles. The store engine sets the time for the block, 11,520 cycles plus the
+reset, start and result registers (section Sweep). ``mbist_done`` rises when
+all five are done, and ``mbist_fail`` is valid with it. Both hold until reset.
+STATUS gives the same result and which engine failed (section Registers): bit
+3 + p for pipe p's engine, bit 7 for the store's. In bist mode the block
+becomes ready at the same time as in func mode, so STATUS can be read while
+the engines run and after they finish. ``upd_ready`` stays low, no quad or
+update is taken, and quads are not counted.

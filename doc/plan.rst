@@ -46,12 +46,12 @@ pins, and the top adds no register on the quad path.
    P3         ``bank_select``                  Read key of each bank, set and bit index of each tap, near test
    P4 to P5   ``residency_bank`` (four)        Bank read, with the SRAM's input register as P4 and the read data registered at P5
    P5         ``tag_compare``                  Way hit, residency bit and min-LOD of each tap, victim way
-   P5 to P6   ``miss_queue``                   Merged miss entries and requests to the top
+   P6 to P7   ``miss_queue``                   Requests registered at P6, merged miss entries written at P7, requests to the top
    P6         ``lod_clamp``                    Rewritten LOD, exchanged between the two passes of a trilinear quad
    P7 to P8   ``footprint`` (second)           Taps at the rewritten LOD
    P9 to P10  ``tap_merge``                    120 tile comparators and a first-match encoder for each tap
    P11        ``quad_output``                  Output register
-   beside     ``fill_writer``, ``pipe_bist``   Fill, invalidation and sweep writes on the write port, memory test of the banks
+   beside     ``fill_writer``, ``pipe_bist``   Fill, invalidation and sweep writes on the write port, through a message register and a write register from the pins, memory test of the banks
    =========  ===============================  ================================================================
 
 A trilinear quad runs its first pass one stage ahead of its second, and the
@@ -73,7 +73,7 @@ valid or write enables.
    ``reset_sync``        Two-flop reset synchronizer with asynchronous clear
    ``sync_cell``         Two-flop synchronizer for the handshake
    ``clock_gate``        Integrated clock gate
-   ``clock_mux``         Glitch-free test clock mux
+   ``clock_mux``         Test clock mux of one and-or cell, safe because ``test_mode`` changes only in reset
    ====================  ==============================================================
 
 The project models each SRAM from its Liberty pins, and in that model a write

@@ -98,8 +98,9 @@ one in a pipe bank and one in a store memory in the ``bist`` run, and prints
 goals bound. ``make mbist-pipe-bist-rtl`` times a pipe engine alone on the
 patched RTL with the pipe's netlist testbench, and ``make
 netlist-bist-srr_pipe $(make -s print-mbist-checked) NETLIST_STAGE=final``
-on the changed pipe's netlist: ``mbist_done`` must rise exactly 5,123 edges
-after ``mbist_start``.
+on the changed pipe's netlist: ``mbist_done`` must rise at the 5,122nd edge
+after the edge that samples ``mbist_start``. The testbench counts that edge as
+the first, so it expects 5,123 edges.
 
 ``proofs/`` holds a proof for each surviving mutant of the change that no
 run catches; all seven have one. ``proofs/NAME/mutant.patch`` is the mutant,

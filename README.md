@@ -94,7 +94,7 @@ repeated.
 | clock buffers or inverters per 10 um square | 8 at most | 8 | 8 in the fullest square of the flat die and of the pipe | 8 | 8 | `make check-clock-density-*` |
 | static IR drop at 1.25 x the windowed virus power | 3% a rail (0.5% pipe, 1.9% top at virus power) | pipe 0.45%, top 1.34% at virus power (limits 0.6% and 1.8%) | pipe 0.39%, top 1.15% at virus power | 0.34%, 1.12% | 0.36%, 1.12% | sign-off `ir`, IR maps |
 | memory BIST on all 20 SRAMs | passes in netlist simulation; no injected fault escapes; `mbist_done` 11,520 to 11,660 cycles after reset | passes in 11,528 cycles on the grade's netlists at 0.833 ns | passes in 11,528 cycles on the recovered netlists; 0 of 34 injected faults escape in RTL | the same | 2,568 cycles; 18 of 34 escape | `make netlist-bist-umber_srr`, bench `+test=bist`, goals |
-| a pipe engine alone | 5,120 cycles of March C- and backgrounds (plus 3 of start and result) | 5,123 cycles on the grade pipe's netlist | 5,123 cycles on the recovered pipe's netlist | the same | 776 cycles | `make netlist-bist-srr_pipe` |
+| a pipe engine alone | `mbist_done` at the 5,122nd edge after the edge that samples `mbist_start` (5,120 cycles of March C- and backgrounds) | at that edge on the grade pipe's netlist | at that edge on the recovered pipe's netlist | the same | 776 cycles | `make netlist-bist-srr_pipe` |
 | full scan, four-state reset | every chain shifts; no control output unknown after reset | pass on the grade's netlists at both levels | pass on the recovered netlists at both levels | the same | the same | `make netlist-scan-*`, `make netlist-reset-*` |
 | mutants | 85% of 30, 70% of 20 in control | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20 | pipe 30 of 30, 19 of 20; top 26 of 30, 18 of 20; all 7 survivors proved equal to the original | the same | 29, 19; 26, 16 | sign-off `mutants`, `make mbist-mutant-proofs` |
 | coverage | 90% of lines and branches | pipe 100% and 100%; top 99.8% and 99.6% | pipe 100% and 100%; top 99.8% and 99.6% | the same | the same | sign-off `coverage` |
@@ -395,7 +395,8 @@ What 1.1.1 changed:
   a pipe bank and one in a store memory in the `bist` run (both caught, 0 of
   34 faults escape), `FIGURE faults_escaped` and `FIGURE bist_cycles` as
   the change's goals, and a pipe engine timed alone in the pipe testbench
-  (5,123 cycles from `mbist_start` to `mbist_done`, on RTL and netlist).
+  (`mbist_done` at the 5,122nd edge after the edge that samples
+  `mbist_start`, on RTL and netlist).
 - The change's seven surviving mutants are proved equal to the original by
   `make mbist-mutant-proofs`, each on a miter of the mutated and the
   original module from a start of zeros, every output compared, under the
@@ -481,8 +482,8 @@ Known limitations:
 - Seven mutants survive: the pipe's 91 and the top's 8, 12, 13, 21, 99 and
   107, argued equivalent or outside the specification by reading the RTL
   (runs 12 and 15); no formal proof was run for them.
-- The bench does not time a pipe engine alone (its 5,120 cycles are not
-  seen at the top's ports), and its memory models force a coupling victim
+- The bench does not time a pipe engine alone (its time to `mbist_done` is
+  not seen at the top's ports), and its memory models force a coupling victim
   to a value but do not invert it.
 - The top's own logic is 8,002 cells against the requirements' estimate
   of 16,000; nothing was added to reach a size.
