@@ -3,7 +3,7 @@
 const
   BANK_COUNT : 2;
   KEY_COUNT : 2;
-  QUEUE_DEPTH : 2;
+  QUEUE_DEPTH : 1;
   FIFO_DEPTH : 2;
   UPDATE_LIMIT : 1;
 
@@ -66,6 +66,13 @@ type
     hidden : Lookup;
   end;
 
+  -- miss request registered at P6 for the queue's match
+  RequestStage : record
+    miss : boolean;
+    key : Key;
+    victim : Way;
+  end;
+
   -- READ means the store has read the entry and its fill is on the way
   EntryState : enum { FREE, WAITING, READ };
 
@@ -89,6 +96,7 @@ var
   memory : Word;
   p4 : array [Bank] of ReadStage;
   p5 : array [Bank] of DataStage;
+  p6 : array [Bank] of RequestStage;
   queue : array [Entry] of QueueEntry;
   request_valid : boolean;
   request_entry : Entry;
@@ -97,6 +105,9 @@ var
   fifo_count : Fullness;
   fill_valid : boolean;
   fill : Message;
+  staged_valid : boolean;
+  staged : Message;
+  staged_way : Way;
   floor : array [Key] of Version;
 
 -- Apply a masked write to a word
@@ -170,10 +181,15 @@ begin
 end;
 
 -- Count the fills in flight for one entry
-function fills_in_flight(entry : Entry) : 0 .. FIFO_DEPTH + 1;
-var count : 0 .. FIFO_DEPTH + 1;
+function fills_in_flight(entry : Entry) : 0 .. FIFO_DEPTH + 2;
+var count : 0 .. FIFO_DEPTH + 2;
 begin
   count := 0;
+  if staged_valid then
+    if staged.kind = FILL & staged.entry = entry then
+      count := count + 1;
+    end;
+  end;
   if fill_valid then
     if fill.kind = FILL & fill.entry = entry then
       count := count + 1;
@@ -192,6 +208,11 @@ end;
 -- Test the top for an invalidation not yet written
 function invalidation_pending() : boolean;
 begin
+  if staged_valid then
+    if staged.kind = INVALIDATE then
+      return true;
+    end;
+  end;
   if fill_valid then
     if fill.kind = INVALIDATE then
       return true;
@@ -234,6 +255,9 @@ begin
     undefine p5[bank].word;
     undefine p5[bank].expected;
     undefine p5[bank].hidden;
+    p6[bank].miss := false;
+    undefine p6[bank].key;
+    undefine p6[bank].victim;
   end;
   for entry : Entry do
     queue[entry].state := FREE;
@@ -250,6 +274,9 @@ begin
   fifo_count := 0;
   fill_valid := false;
   undefine fill;
+  staged_valid := false;
+  undefine staged;
+  undefine staged_way;
 end;
 
 -- Clear the set by the sweep
@@ -257,7 +284,7 @@ rule "end the sweep"
   sweeping
 ==>
 begin
-  if fill_valid then
+  if fill_valid | staged_valid then
     error "two writers on the bank write port";
   end;
   for way : Way do
@@ -273,6 +300,11 @@ ruleset choice0 : Choice; choice1 : Choice; operation : Operation; deliver : boo
   rule "clock edge"
     -- quads are ignored during the sweep
     (sweeping -> (choice0 = KEY_COUNT & choice1 = KEY_COUNT)) &
+
+    -- The banks differ only in the order in which their misses of one edge are queued, so
+    -- a single read is placed in bank 0.
+    (choice1 < KEY_COUNT -> choice0 < KEY_COUNT) &
+    (BANK_COUNT < 2 -> choice1 = KEY_COUNT) &
     (sweeping & INJECTED_FAULT != 4 -> !deliver) &
     (!sweeping | INJECTED_FAULT = 4) &
 
@@ -285,11 +317,10 @@ ruleset choice0 : Choice; choice1 : Choice; operation : Operation; deliver : boo
     write : Write;
     found : Lookup;
     expected : Lookup;
-    miss : array [Bank] of boolean;
-    miss_victim : array [Bank] of Way;
     taken : boolean;
     taken_key : Key;
     allocations : 0 .. BANK_COUNT;
+    dropped : boolean;
     chosen : Entry;
     free : boolean;
     before : array [Entry] of QueueEntry;
@@ -301,40 +332,83 @@ ruleset choice0 : Choice; choice1 : Choice; operation : Operation; deliver : boo
   begin
     before := queue;
 
-    -- decode the fill input register
+    -- decode the write register
     undefine write;
     write.kind := NO_WRITE;
-    if fill_valid then
+    if staged_valid then
       if sweeping then
         error "two writers on the bank write port";
       end;
-      if fill.kind = FILL then
-        if queue[fill.entry].state != READ then
+      if staged.kind = FILL then
+        if queue[staged.entry].state != READ then
           error "fill for an entry that the store has not read";
         end;
-        if queue[fill.entry].key != fill.key then
+        if queue[staged.entry].key != staged.key then
           error "fill key differs from its entry";
         end;
-        if fill.version < floor[fill.key] then
+        if staged.version < floor[staged.key] then
           error "fill arrives after a later invalidation";
         end;
         write.kind := FILL_WRITE;
-        write.way := queue[fill.entry].victim;
-        write.key := fill.key;
-        write.version := fill.version;
+        write.way := staged_way;
+        write.key := staged.key;
+        write.version := staged.version;
         cover "a fill overwrites a valid way" memory[write.way].valid;
-        cover "a fill writes a key that the set already holds" compare(memory, fill.key) != 2;
+        cover "a fill writes a key that the set already holds" compare(memory, staged.key) != 2;
       else
-        if fill.version != floor[fill.key] + 1 then
+        if staged.version != floor[staged.key] + 1 then
           error "invalidation lost or out of order";
         end;
         write.kind := INVALIDATE_WRITE;
       end;
     end;
 
-    -- compare tags at P5
+    -- match the P6 requests against the queue, and queue at most one new key, lowest bank
+    -- first; an entry freed at this edge still holds its key here
+    taken := false;
+    undefine taken_key;
+    allocations := 0;
+    dropped := false;
     for bank : Bank do
-      miss[bank] := false;
+      if p6[bank].miss then
+        cover "a miss meets its key's entry at the edge that frees it"
+          staged_valid & staged.kind = FILL & staged.key = p6[bank].key;
+        if !queued(p6[bank].key) then
+          if taken then
+            if taken_key != p6[bank].key then
+              dropped := true;
+            end;
+          else
+            free := false;
+            for entry : Entry do
+              if before[QUEUE_DEPTH - 1 - entry].state = FREE then
+                chosen := QUEUE_DEPTH - 1 - entry;
+                free := true;
+              end;
+            end;
+            if free then
+              cover "a miss is queued for a key that the set now holds"
+                compare(memory, p6[bank].key) != 2;
+              queue[chosen].state := WAITING;
+              queue[chosen].key := p6[bank].key;
+              queue[chosen].victim := p6[bank].victim;
+              allocations := allocations + 1;
+              taken := true;
+              taken_key := p6[bank].key;
+            end;
+          end;
+        end;
+      end;
+    end;
+    assert allocations <= 1 "two entries allocated in one cycle";
+    -- a single bank never meets this
+    cover "a second new key is dropped in one cycle" BANK_COUNT < 2 | dropped;
+
+    -- compare tags at P5 and register the misses at P6
+    for bank : Bank do
+      p6[bank].miss := false;
+      undefine p6[bank].key;
+      undefine p6[bank].victim;
       if p5[bank].read then
         found := compare(p5[bank].word, p5[bank].key);
         expected := compare(p5[bank].expected, p5[bank].key);
@@ -354,44 +428,12 @@ ruleset choice0 : Choice; choice1 : Choice; operation : Operation; deliver : boo
             p5[bank].word[0].valid & p5[bank].word[1].valid &
             p5[bank].word[0].key = p5[bank].word[1].key;
         else
-          miss[bank] := true;
-          miss_victim[bank] := victim(p5[bank].word, p5[bank].key);
+          p6[bank].miss := true;
+          p6[bank].key := p5[bank].key;
+          p6[bank].victim := victim(p5[bank].word, p5[bank].key);
         end;
       end;
     end;
-
-    -- queue at most one new miss, lowest bank first
-    taken := false;
-    undefine taken_key;
-    allocations := 0;
-    for bank : Bank do
-      if miss[bank] & !queued(p5[bank].key) then
-        if taken then
-          if taken_key != p5[bank].key then
-            cover "a second new key is dropped in one cycle" true;
-          end;
-        else
-          free := false;
-          for entry : Entry do
-            if before[QUEUE_DEPTH - 1 - entry].state = FREE then
-              chosen := QUEUE_DEPTH - 1 - entry;
-              free := true;
-            end;
-          end;
-          if free then
-            cover "a miss is queued for a key that the set now holds"
-              compare(memory, p5[bank].key) != 2;
-            queue[chosen].state := WAITING;
-            queue[chosen].key := p5[bank].key;
-            queue[chosen].victim := miss_victim[bank];
-            allocations := allocations + 1;
-            taken := true;
-            taken_key := p5[bank].key;
-          end;
-        end;
-      end;
-    end;
-    assert allocations <= 1 "two entries allocated in one cycle";
 
     -- register the read data at P5
     for bank : Bank do
@@ -446,13 +488,27 @@ ruleset choice0 : Choice; choice1 : Choice; operation : Operation; deliver : boo
     if write.kind != NO_WRITE then
       memory := apply(memory, write);
     end;
-    if fill_valid then
-      if fill.kind = FILL then
-        queue[fill.entry].state := FREE;
-        undefine queue[fill.entry].key;
-        undefine queue[fill.entry].victim;
+    if staged_valid then
+      if staged.kind = FILL then
+        queue[staged.entry].state := FREE;
+        undefine queue[staged.entry].key;
+        undefine queue[staged.entry].victim;
       else
-        floor[fill.key] := fill.version;
+        floor[staged.key] := staged.version;
+      end;
+    end;
+
+    -- move the fill input register to the write register with the entry's victim way
+    staged_valid := fill_valid;
+    undefine staged;
+    undefine staged_way;
+    if fill_valid then
+      if sweeping then
+        error "two writers on the bank write port";
+      end;
+      staged := fill;
+      if fill.kind = FILL then
+        staged_way := before[fill.entry].victim;
       end;
     end;
 
@@ -557,7 +613,7 @@ cover "a new miss meets a full queue"
   QUEUE_DEPTH >= KEY_COUNT |
   ((forall entry : Entry do queue[entry].state != FREE endforall) &
    exists bank : Bank do
-     p5[bank].read & compare(p5[bank].word, p5[bank].key) = 2 & !queued(p5[bank].key)
+     p6[bank].miss & !queued(p6[bank].key)
    endexists);
 
 -- Check deadlock

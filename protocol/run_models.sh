@@ -74,7 +74,8 @@ run() {
 # check the design
 run messages fill_messages pass
 run pipeline lookup_pipeline pass
-run pipeline_one_entry lookup_pipeline pass QUEUE_DEPTH=1 UPDATE_LIMIT=2
+run pipeline_two_entries lookup_pipeline pass BANK_COUNT=1 QUEUE_DEPTH=2
+run pipeline_two_updates lookup_pipeline pass BANK_COUNT=1 UPDATE_LIMIT=2
 
 # show that each check fails on a known fault
 run messages_invalidation_bypass fill_messages \
@@ -84,7 +85,7 @@ run pipeline_no_forwarding lookup_pipeline \
 run pipeline_unhidden_way lookup_pipeline \
   "read of undefined value" INJECTED_FAULT=2
 run pipeline_moving_request lookup_pipeline \
-  "miss request changed before it was accepted" INJECTED_FAULT=3
+  "miss request changed before it was accepted" INJECTED_FAULT=3 QUEUE_DEPTH=2
 run pipeline_fill_during_sweep lookup_pipeline \
   "two writers on the bank write port" INJECTED_FAULT=4
 

@@ -39,7 +39,22 @@ time step (run umber_srr-23). The top's hold at FF is +9.7 ps at sign-off,
 0.3 ps under the flow's 10 ps aim, at the update port, where flat timing
 reads the die's hold at +10.1 ps. CI passed 17 of 17 steps with an empty
 HOME in 1,075 s on a clean clone of 2369261, beside the closing run. The
-commits after 2369261 add records, pictures and documents only.
+commits after 2369261 add records, pictures, documents and the protocol
+models only, so every figure of release 1.3 stands.
+
+Since release 1.3, the pipeline model follows the RTL's registers in the
+miss and fill paths: a bank's miss meets the queue three edges after its
+read, and a fill is written two edges after the pipe samples it. `make
+model` passed every run, with no check or cover changing its outcome, at
+three sizes that finish within the five-minute limit (Protocol models,
+section Results; run umber_srr-25). The interface specification now gives
+the partition's timing at its pins, the edge counts of the resets, the
+bridge and a pipe engine, and the other rules that it had left open. Known
+limitation: the pipeline model checks two bank reads at one edge only with
+one queue entry and one update. With a second entry or a second update it
+reads one bank an edge, because the sizes with two banks (2.8 and 2.1
+million states) ran past the limit, without an error (Protocol models,
+section Pipeline model).
 
 Release 1.2 is commit ca8d264 and is signed off. It is the ECO `recover`
 in [eco/recover/](eco/recover/README.rst), on release 1.1's routed
