@@ -54,7 +54,8 @@ limitation: the pipeline model checks two bank reads at one edge only with
 one queue entry and one update. With a second entry or a second update it
 reads one bank an edge, because the sizes with two banks (2.8 and 2.1
 million states) ran past the limit, without an error (Protocol models,
-section Pipeline model).
+section Pipeline model). CI passed 17 of 17 steps with an empty HOME in
+about 13 minutes on a clean clone of 6a254e0, which holds these changes.
 
 Release 1.2 is commit ca8d264 and is signed off. It is the ECO `recover`
 in [eco/recover/](eco/recover/README.rst), on release 1.1's routed
