@@ -57,3 +57,4 @@ srr_pipe_1g2,23-1g2-own-checks,signoff,0.0054,0.0,0.0117,0,0,4635.0,eb60e89
 umber_srr_1g2,23-1g2-own-checks,signoff,0.0110,0.0,0.0097,0,0,2937.4,eb60e89
 srr_pipe_1g2,24-release-1.3-closing,signoff,0.0054,0.0,0.0117,0,0,4635.0,2369261
 umber_srr_1g2,24-release-1.3-closing,signoff,0.0110,0.0,0.0097,0,0,2937.4,2369261
+umber_srr,25-pipeline-model,protocol-model,,,,,,,6a254e0
